@@ -1,0 +1,33 @@
+{
+  "top": "quad",
+  "files": [
+    "rtl/quad_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/router.sv",
+    "rtl/compute_tile.sv",
+    "rtl/memory_tile.sv",
+    "rtl/quad.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.0172, "target_ns": 1.0172}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "quad_tb",
+    "files": ["model/quad_model_pkg.sv", "tb/quad_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/quad_model_pkg.sv",
+  "macros": ["compute_tile", "memory_tile", "fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/quad/config.mk", "sdc": ["constraints/quad.func.sdc"]},
+  "goal": {"figure": "bench_mac_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["The Design and Implementation of the TRIPS Prototype Chip"]}
+}

@@ -1,0 +1,15 @@
+// Two-flop synchronizer for a single-bit level.
+module synchronizer (
+  input  logic clock,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clock) begin
+    first_stage <= data_in;
+    data_out <= first_stage;
+  end
+
+endmodule

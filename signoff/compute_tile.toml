@@ -1,0 +1,32 @@
+include = "signoff/compute_tile.limits.toml"
+name = "compute_tile-$variant"
+design = "designs/compute_tile.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/compute_tile/1_synth.v"
+odb = "build/compute_tile/6_final.odb"
+gds = "build/compute_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/compute_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/compute_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
