@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could show.
+A second set of cases came later from a reading of the plan and the requirements.
+Every fix below is in the plan or the interface specification.
+The last column names the bench run (``+test=NAME``) or the model that covers the case; the status of each run is in the verification notes (Orbetello-MET verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Register and predicate hazards were not interlocked. A reader of r1 one cycle after its writer read it in R three cycles before the write, and a compare result written in W could land after a newer predicate update from T.
+     - serious
+     - Pending bits for registers and predicates, set in T; bypass to R; a trigger is not ready while it reads or writes a pending register or predicate.
+     - ``hazards``
+   * - Local sends took the link credit in T and injected in W. A through word could take the output register meanwhile, and W cannot stall, so the local word was lost; without collisions a tile streamed 4 words in 9 cycles.
+     - serious
+     - An injection queue per output, reserved in T; the credit is taken when a word enters the output register.
+     - ``links`` (sustained words per cycle), message model
+   * - Loads and stores fired without a tile port credit. With all requesters on one bank a request reached R with no credit and was dropped, and its load-return entry never filled.
+     - serious
+     - The request credit is a trigger condition taken in T; four credits and four buffer entries per tile port.
+     - ``banks``, pipeline model
+   * - The MAC array could not be fed at full rate from one 64-bit read per cycle, so mac_rate was at most 1.33.
+     - serious
+     - Samples in SRAM A and coefficients in SRAM B, read in the same cycle by their own counters.
+     - ``workload`` (FIGURE mac_rate)
+   * - A configuration write to the code SRAM during a context switch met the loader on the single port; the write was dropped while AXI answered OKAY.
+     - serious
+     - The configuration access wins the port and the loader repeats its read.
+     - ``config``
+   * - A configuration reset alone cleared the link enables, and boundary links were cut in mid-traffic.
+     - serious
+     - Link enables live in link control on ``core_clk``, cleared only by the core reset.
+     - ``resets``
+   * - Credit restart failed when the two ends of a link changed state in different cycles; after a lone quad reset the far sender held eight credits for four entries.
+     - serious
+     - A registered ``link_up`` each way; a sender holds zero credits and a receiver empties its queue while the link is down.
+     - ``link_enable``, ``resets``, message model
+   * - A context switch handed one context's load data to the next.
+     - serious
+     - A switch waits for every outstanding load and empties the load-return queue before the copy.
+     - ``ordering``, pipeline model
+   * - The clock divider had no working reset, so ``cfg_phase`` was unknown after reset or ``cfg_clk`` stopped.
+     - serious
+     - The toggle is cleared by the synchronized configuration reset, the gate is held open meanwhile, and the core reset leaves the divider alone.
+     - four-state reset check, ``resets``
+   * - A spare register stage on the far tile's bus would give an 8-cycle load.
+     - serious
+     - No spare stage; the hop to tile 3 closes in one cycle.
+     - ``banks`` (load return cycle), flat timing after placement
+   * - ``cfg_phase`` was budgeted as an AXI4-Lite output and could never close.
+     - minor
+     - ``cfg_phase`` is a ``core_clk`` output under the catch-all budget, driven from a register beside its pin.
+     - quad sign-off, timing
+   * - Each configuration write reached a partition for two ``core_clk`` cycles and acted twice. A write that starts the stream writer with a beat waiting overwrote beat 0 with beat 1.
+     - serious
+     - A ``core_clk`` bridge turns each access into a one-cycle select.
+     - ``cfg_once``
+   * - A MAC burst could read SRAM A or B before earlier loads were written there, and an accumulator read could come before a running burst ended.
+     - serious
+     - ``MACB`` and ``MACZ`` wait until no ``LDA`` or ``LDB`` is outstanding; ``MACB``, ``MACZ``, ``SETA``, ``SETB`` and ``ACCR`` wait for the MAC engine to be idle.
+     - ``ordering``
+   * - Disabling and enabling one end of a boundary link without a reset left its sender with stale credits, so it could hold eight credits for four entries.
+     - serious
+     - The quad gates each tile's ``peer_up`` with the local enable as well as the pin ``link_up``, so both ends see the link go down and up in the same cycle.
+     - ``link_enable``, message model
+   * - A tile could signal a neighbor before its store was in memory, and the neighbor loaded old data under contention.
+     - serious
+     - A store is complete once a later load from the same tile has returned; a tile's requests are served in order.
+     - ``ordering``, pipeline model
+   * - A reader in R while its producer was in X2 or X3 read the old register value.
+     - serious
+     - Bypass to R from X2, X3 and W.
+     - ``hazards``

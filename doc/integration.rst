@@ -1,0 +1,48 @@
+Integration notes
+=================
+
+The quad is a strip about 700 x 108 um that abuts identical quads on its north and south edges.
+Sixteen quads stack in one column, with the memory tile and the control pins at the west end.
+
+Abutment
+--------
+
+North and south link pins are mirror pairs.
+Each ``north_tx_*`` bit lies at the x of the matching ``south_rx_*`` bit, each ``north_rx_*`` bit at the x of the matching ``south_tx_*`` bit, and the same holds for credits and ``link_up`` and ``peer_up``.
+Two quads placed one above the other therefore connect without routing.
+The hop from one quad's output register to the neighbor's input queue is one cycle, and each side of the edge keeps 40% of the period, counted from the mean clock arrival at its port registers.
+The chip's clock must reach abutting quads with a skew that fits within the remaining 20% less the wire, or about 150 ps.
+
+The east link of tile 3 leaves at the east edge with a 45% budget.
+The west link of tile 0 is held down inside the quad.
+
+Power
+-----
+
+The quad's top straps are on M7, running north to south.
+We assume a chip M8 grid running east to west at a 27 um pitch that feeds the quad at each crossing with our M7 straps.
+The quad's static drop is held to 2.0% of the supply in the top and 1.0% in each partition, which adds up to the specification's 3%.
+The drop in the chip's own grid, from the bumps down to M8, is not part of that budget and must be added by the chip team.
+
+Clocks
+------
+
+``core_clk`` enters at the west edge.
+``cfg_clk`` is made inside the quad by dividing ``core_clk`` by two.
+``cfg_phase`` is high in the ``core_clk`` cycle that ends on a ``cfg_clk`` edge, so logic outside the quad that drives the AXI4-Lite port on ``core_clk`` can align its accesses.
+The AXI4-Lite port is timed against ``cfg_clk`` with a 55% budget.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and are synchronized inside the quad.
+A core reset alone clears the compute tiles, the memory tile and the link control, and keeps SRAM contents, the quad registers and the clock divider.
+Link enables are cleared by the core reset, so software enables the boundary links again afterwards.
+A configuration reset alone clears the AXI4-Lite slave, the quad registers and the divider phase, and the core and the links keep running.
+A lone reset of one quad needs no action in its neighbors: both ends of each link drop to the down state together and restart their credits when the link is up again.
+
+Scan
+----
+
+Scan shift runs at 100 MHz on the ``core_clk`` pin with ``scan_en`` high.
+There are 44 chains: bits 3:0 of ``scan_in`` and ``scan_out`` are the top's, 11:4 the memory tile's, and 19:12, 27:20, 35:28 and 43:36 those of tiles 0 to 3.

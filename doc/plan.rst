@@ -1,0 +1,269 @@
+Orbetello-MET plan
+==================
+
+Orbetello-MET is one strip of a radio-baseband DSP array in ASAP7.
+Sixteen quads stack in one column between SerDes banks, so a quad is a strip about 6.5 times as wide as it is tall, with identical quads on its north and south edges.
+A quad holds four compute tiles, one memory tile and the top logic, and runs on one core clock of 983.04 MHz (eight times the 122.88 Msps NR sample rate) at the slow corner (SS, 0.63 V, 100 C).
+
+Tiles pass 32-bit words with a 2-bit tag over registered neighbor links under credits.
+This follows the replicated tiles of the TRIPS prototype, whose tiles talk only to their neighbors over registered operand networks (The Design and Implementation of the TRIPS Prototype Chip, sections "Processor Tiles" and "NUCA L2 Cache").
+The instruction set is our own: each tile runs triggered instructions, described with every port and register in the interface specification (Orbetello-MET interface).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Cells, planned
+     - Macros
+     - Layers
+   * - compute tile
+     - ``compute_tile``
+     - 4 times, one hardened block
+     - 24,000 at MAC_COLUMNS = 2
+     - 1 x fakeram7_128x64, 2 x fakeram_256x64
+     - M1 to M5
+   * - memory tile
+     - ``memory_tile``
+     - once
+     - 18,000
+     - 8 x fakeram_256x64
+     - M1 to M6
+   * - top
+     - ``quad``
+     -
+     - 9,000 of its own
+     - the five partitions
+     - M1 to M7
+
+``MAC_COLUMNS`` in ``quad_pkg`` (1 to 3) sizes the MAC array and is set once, after the first synthesis, to bring the quad nearest 123,000 cells as placed.
+Partitions are instantiated with no parameter override.
+
+Modes are ``func`` and ``shift``.
+Clocks are ``core_clk`` (func), ``cfg_clk`` (func, generated) and ``scan_clk`` (shift, created on the ``core_clk`` port).
+
+Compute tile
+------------
+
+The tile contains the trigger unit with 16 instruction slots, the context loader and its code SRAM, a 16 x 32-bit register file, a one-cycle ALU, the MAC array, two data SRAMs with their own address counters, the load/store unit with an 8-entry load-return queue, the five-port router and the configuration registers.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - T
+     - trigger evaluation over 16 slots, priority select, predicate update, queue pop with capture of the popped word, injection entry, request credit and load-return entry taken
+   * - R
+     - register read with bypass, SRAM address issue, memory request formed
+   * - X1
+     - ALU result, ``ACCR`` result; MAC multiply
+   * - X2
+     - MAC product sum
+   * - X3
+     - MAC accumulate
+   * - W
+     - register write, injection into the router, data-dependent predicate write
+
+Trigger select and the update that it causes are one cycle, so T is a loop through 16 parallel compares, a 16-way priority select and the predicate, queue and credit registers.
+It is the hardest path and was designed first.
+Static decode bits of each slot are kept in flops beside the slot, filled when the context loads.
+
+Results are written only in W, so writes land in issue order.
+A register result is bypassed to R from the X2, X3 and W stage registers, and the register is pending for one cycle only, so a dependent instruction fires two cycles after its producer.
+A result predicate is pending from the cycle after T until it is written in W.
+
+The register file has a third read port, used by ``ST`` for the high data word.
+A 64-bit store from two read ports would need a second instruction or a holding register, and the third port costs one 32-bit read multiplexer.
+
+Injection queue depth
+~~~~~~~~~~~~~~~~~~~~~
+
+A local send reserves an injection entry in T (cycle 0), writes its word in W (cycle 5), and the word can enter the output register at the end of cycle 6.
+The entry can be reserved again in cycle 7, so a stream of one word per cycle holds seven entries at once.
+We use eight, which keeps one word per cycle through one lost arbitration to through traffic and gives power-of-two pointers.
+
+Link credits
+~~~~~~~~~~~~
+
+A word enters the sender's output register at the end of cycle 0, is in the receiver's queue at the end of cycle 1, can leave it in cycle 2, and the receiver's credit register is set at the end of cycle 2.
+The sender counts the credit at the end of cycle 3 and can load the next word at the end of cycle 4 (one credit cycle of four).
+Four queue entries therefore carry one word per cycle, including over the hop into the neighbor quad.
+
+Memory tile
+-----------
+
+Eight banks of 256 x 64 bits are interleaved on the low three address bits.
+Each bank has a round-robin arbiter among six requesters: the four tile ports, the stream writer and the stream reader.
+Each tile port has a 4-entry in-order buffer and four credits.
+
+.. list-table:: Load latency without contention
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - T: the load fires and takes a request credit and a load-return entry
+   * - 1
+     - R: request register at the tile's west edge
+   * - 2
+     - the request crosses the strip into the tile port buffer
+   * - 3
+     - arbitration, address into the bank
+   * - 4
+     - bank read, crossbar, response register at the memory tile's east edge
+   * - 5
+     - the response crosses the strip into the load-return queue
+   * - 6
+     - an instruction can trigger on it
+
+The data is usable in cycle 6, one cycle inside the specification's 7.
+No register stage can be added on the far tile's bus, because a stage on the request needs one on the response too and gives 8 cycles.
+The request credit returns to the tile at the end of cycle 4 and can be used in cycle 5, so a tile issues at most four requests in any five cycles.
+
+Top
+---
+
+The top contains the AXI4-Lite slave and the quad registers on ``cfg_clk``, the configuration bridge, the clock divider, two reset synchronizers and the link control on ``core_clk``.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 1,017.2 ps
+     - port ``core_clk``
+   * - ``cfg_clk``
+     - 2,034.4 ps
+     - clock gate after the divider toggle, generated from ``core_clk``
+   * - ``scan_clk``
+     - 10,000 ps
+     - port ``core_clk`` in shift
+
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock.
+Derates are 5% early and late on cells and nets, and 10% on the SRAMs, which have a typical view only.
+
+``cfg_clk`` is synchronous to ``core_clk``, so paths between them are ordinary single-cycle paths of one ``core_clk`` period at worst.
+The configuration bridge turns each access into a one-cycle strobe on ``core_clk``, so an access acts once in a partition.
+
+The partitions' trees carry the SRAM clock pins on the register tree.
+The top's trunk runs along the strip and is balanced to the partitions' insertion delays.
+
+Port budgets
+------------
+
+The quad's budgets are the specification's: north and south links 40% of ``core_clk``, east link 45%, stream port 50%, AXI4-Lite 55% of ``cfg_clk``, every other port 50%.
+Each is counted from the mean clock arrival at the port registers.
+
+Partition budgets follow from the top's wires between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch side
+     - Top wire
+     - Capture side
+     - Partition budget
+   * - tile to tile link (10 um channel)
+     - 458 ps
+     - 30 ps
+     - 458 ps
+     - 55% in and out
+   * - tile to neighbor quad
+     - 458 ps
+     - 40 ps strip and port buffer, 407 ps outside
+     - outside
+     - 55% (needs at least 45%)
+   * - tile 3 to east neighbor
+     - 458 ps
+     - 40 ps strip, 458 ps outside
+     - outside
+     - 55% (needs at least 50%)
+   * - memory request and response (up to 380 um)
+     - 254 ps
+     - 479 ps, about 350 ps used
+     - 254 ps
+     - 75% in and out
+   * - configuration bus (up to 565 um from the bridge)
+     - bridge register
+     - about 520 ps
+     - 254 ps
+     - 75% in and out
+   * - stream port
+     - outside, 509 ps
+     - 40 ps
+     - 458 ps
+     - 55% in and out
+
+The launch and capture columns are the period less the partition's budget, and the capture side's share already holds the 30 ps of setup uncertainty.
+A row closes when it adds up to at most 1,017 ps, and every row does.
+The memory hop to tile 3 is the tightest row and is timed flat after placement.
+
+Floorplan
+---------
+
+The quad die is about 700 x 108 um.
+From west to east: a 10 um strip, the memory tile (about 180 um), tiles 0 to 3 (about 113 um each) with 10 um channels between partitions, and a 10 um strip at the east end.
+Partitions are 98.01 um tall (363 rows of 0.27 um), which leaves 5 um strips along the north and south edges for port buffers and link control.
+Top cells sit only in strips and channels.
+
+Partition outlines follow from 46% utilization (cells, taps and macros over the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Core
+     - Macros
+     - Room for cells at 46%
+   * - compute tile
+     - 113 x 98 um = 11,074 um2
+     - 2 x 702.2 + 361.2 = 1,765.7 um2
+     - 3,328 um2
+   * - memory tile
+     - 180 x 98 um = 17,640 um2
+     - 8 x 702.2 = 5,618 um2
+     - 2,496 um2
+
+The widths are set again from the synthesized area, holding the height.
+
+- Compute tile: data SRAMs at the east edge, A in the north half and B in the south half (R0 and MX), pins facing west to the MAC array, with the east link pins passing between them. The code SRAM stands on the south edge beside the trigger unit, pins toward it. The trigger unit, register file and router are central, each link queue sits at its own edge, and the memory port, configuration and scan pins are on the west edge.
+- Memory tile: banks in two rows of four along the north and south edges, each with a pin channel on its west side. Stream logic is at the west edge, tile ports at the east edge, arbiters and crossbar between the rows.
+- Pins: north and south link pins are mirror pairs, so that each ``north_tx`` bit lies at the x of the matching ``south_rx`` bit and each ``north_rx`` bit at the x of the matching ``south_tx`` bit. Abutting quads then connect without routing. Inside the quad a tile's west link pins lie at the y of its east link pins.
+- Routing in the top: the memory buses of tiles 1 to 3 run on M6 over the tiles, with repeaters only in channels. About 570 signals cross tile 0.
+
+Power
+-----
+
+The compute tile has M1 and M2 rails with M5 straps, which are its supply pins.
+The memory tile adds M6 straps.
+The top has rails in the strips and channels, M6 straps over the compute tiles and M7 straps over the whole quad.
+
+We assume that the chip's M8 grid runs east to west at a pitch of 27 um, four straps per rail across the quad's height, and feeds the quad where it crosses our M7 straps.
+
+The static drop limit of 3% per rail is split as 1.0% inside each partition and 2.0% in the top, because the drops of the levels add.
+Macros count 3 mW for each 256 x 64 and 2 mW for each 128 x 64.
+
+Scan
+----
+
+Scan is mux scan (SDFH), swapped in and stitched by location after synthesis, with eight chains in each partition and four in the top.
+A lockup latch is placed where a chain changes clock branch, and no chain ends on a synchronizer's first stage.
+The top's scan ports bring every chain out: bits 3:0 for the top, 11:4 for the memory tile and 19:12, 27:20, 35:28 and 43:36 for tiles 0 to 3.
+
+ECO design-in
+-------------
+
+ECO A (a load fires only with two free load-return entries) changes the load trigger condition, with one flop and about 40 gates near the load/store unit.
+ECO B (the router keeps the last north or south credit for through traffic) changes the north and south output arbitration, with about 30 gates.
+The floorplan keeps free placement room around both, and the new flop joins a clock leaf and a scan chain there.
