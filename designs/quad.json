@@ -3,31 +3,95 @@
   "files": [
     "rtl/quad_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/synchronizer.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",
+    "rtl/alu.sv",
+    "rtl/register_file.sv",
+    "rtl/trigger_unit.sv",
+    "rtl/context_loader.sv",
+    "rtl/mac_array.sv",
+    "rtl/data_memory.sv",
+    "rtl/load_store_unit.sv",
+    "rtl/tile_config.sv",
+    "rtl/link_input_queue.sv",
+    "rtl/injection_queue.sv",
+    "rtl/link_output.sv",
     "rtl/router.sv",
     "rtl/compute_tile.sv",
+    "rtl/address_generator.sv",
+    "rtl/bank_arbiter.sv",
+    "rtl/crossbar.sv",
+    "rtl/tile_port.sv",
+    "rtl/stream_writer.sv",
+    "rtl/stream_reader.sv",
+    "rtl/memory_config.sv",
     "rtl/memory_tile.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_divider.sv",
+    "rtl/axi_lite_slave.sv",
+    "rtl/quad_config.sv",
+    "rtl/cfg_bridge.sv",
+    "rtl/link_control.sv",
     "rtl/quad.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0172, "target_ns": 1.0172}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0172,
+      "target_ns": 1.0172
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "quad_tb",
-    "files": ["model/quad_model_pkg.sv", "tb/quad_tb.sv"],
+    "files": [
+      "model/fakeram7_128x64.sv",
+      "model/quad_model_pkg.sv",
+      "tb/quad_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/quad_model_pkg.sv",
-  "macros": ["compute_tile", "memory_tile", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "compute_tile",
+    "memory_tile",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/quad/config.mk", "sdc": ["constraints/quad.func.sdc"]},
-  "goal": {"figure": "bench_mac_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["The Design and Implementation of the TRIPS Prototype Chip"]}
+  "flow": {
+    "config": "flow/quad/config.mk",
+    "sdc": [
+      "constraints/quad.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mac_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Design and Implementation of the TRIPS Prototype Chip"
+    ]
+  }
 }

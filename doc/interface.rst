@@ -33,7 +33,9 @@ Both clocks must run during a reset.
 
 ``cfg_clk`` comes from a clock gate that passes every second ``core_clk`` pulse under a toggle register.
 While the synchronized configuration reset is asserted the toggle is held clear and the gate is held open, so configuration registers see edges during reset.
-The first ``cfg_clk`` edge after the reset ends is the one that follows the first ``core_clk`` edge on which the toggle is clear and the reset is low (``cfg_phase`` shows it).
+The gate passes a pulse while the toggle is clear, and the toggle is held clear during the reset.
+If the synchronized configuration reset falls on ``core_clk`` edge c0, ``cfg_clk`` rises on c0, c1, c3, c5 and so on.
+``cfg_phase`` is high throughout the reset, and its first low cycle after it marks c1.
 The core reset does not touch the divider.
 
 What a reset of one domain alone does:
@@ -55,6 +57,9 @@ No port accepts a transfer while the logic behind it is in reset.
 During a core reset ``s_axis_tready``, ``m_axis_tvalid``, every ``*_tx_valid``, every ``*_rx_credit`` and every ``*_link_up`` are low.
 During a configuration reset ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
 An AXI4-Lite access to a partition or to link control while the core domain is in reset completes with SLVERR and has no effect.
+The bridge decides this in the ``core_clk`` cycle before it would raise the select; once a select has gone out the access completes with OKAY.
+After the configuration reset ends, ready outputs are high from edge c1, so an access offered then is taken on c3.
+After the core reset ends, an access whose handshake is on or after the first ``core_clk`` edge after ``core_rst_n`` rises completes with OKAY and acts.
 
 AXI4-Lite slave
 ---------------
@@ -62,6 +67,9 @@ AXI4-Lite slave
 The slave is on ``cfg_clk``, with 32-bit data and a 16-bit byte address.
 Inputs are sampled and outputs change on rising ``cfg_clk`` edges only.
 It takes one access at a time, in the order write then read when both are offered in the same cycle.
+A new handshake can be taken while a response is pending, and its access starts after that response's handshake.
+Counted from the ``cfg_clk`` edge H that takes the last handshake of an access (address and data for a write), the response is valid from edge H + 1 for a quad register, an error response and DECERR, and from edge H + 4 for a partition or link control.
+Among errors DECERR comes first, then the strobe SLVERR, then the core-reset SLVERR, and read data is zero with any error.
 A write needs both its address and its data handshakes, in either order or together.
 ``s_axil_wstrb`` must be all ones; a write with any other strobe completes with SLVERR and changes nothing.
 Unaligned addresses are taken with their two low bits ignored.
@@ -118,11 +126,11 @@ Quad registers
    * - ``0x014``
      - ``LINK_UP``
      - RO
-     - bits 8:0, the link is up at this end (both ends up and enabled)
+     - bits 8:0, the link is up at this end (both ends up and enabled); registered
    * - ``0x040 + 4k``
      - ``LINK_COUNT[k]``
      - RO
-     - k = 0 to 8. Bits 15:0 words sent, bits 31:16 words received on boundary link k; both wrap; cleared by the core reset
+     - k = 0 to 8. Bits 15:0 words sent, bits 31:16 words received on boundary link k while it is up; both wrap; cleared by the core reset; a word shows up to two cycles after it crosses
 
 Boundary link k is the north link of tile k for k = 0 to 3, the south link of tile k - 4 for k = 4 to 7, and the east link of tile 3 for k = 8.
 ``LINK_ENABLE``, ``LINK_UP`` and ``LINK_COUNT`` are in the core domain and follow the SLVERR rule above.
@@ -159,6 +167,7 @@ Each partition has its own select, and the other bus signals are shared.
 A partition registers the access on the edge that ends its ``cfg_select`` cycle (cycle 0) and acts on it in cycle 1.
 For a read, ``cfg_rdata`` carries the data in cycle 3 exactly and is zero in every other cycle, so the returns of all partitions can be ORed.
 The bridge captures the OR at the end of cycle 3.
+The bridge raises at most one select in any two ``core_clk`` cycles, and a partition needs no more.
 A write takes effect at the end of cycle 1.
 A partition does not see the configuration reset.
 
@@ -193,15 +202,15 @@ Offsets are byte offsets inside the tile's 4 KiB window.
    * - ``0x404``
      - ``STATUS``
      - RO
-     - bit 0 issuing; bit 1 halted by ``HALT``; bit 2 context load in progress; bits 6:4 current context; bit 7 MAC engine busy; bits 15:8 predicates; bits 19:16 load-return queue occupancy (0 to 8); bits 22:20 request credits held (0 to 4)
+     - bit 0 issuing; bit 1 halted by ``HALT``; bit 2 context load in progress (from the start request, through the drain, to the end of the copy); bits 6:4 current context; bit 7 MAC engine busy; bits 15:8 predicates; bits 19:16 load-return queue occupancy (0 to 8); bits 22:20 request credits held (0 to 4); bits 27:24 link up at this end (north, south, east, west)
    * - ``0x408``
      - ``CYCLES``
      - RO
-     - cycles in which the tile issued or could have issued (running, no context load), since ``run`` was last set; wraps
+     - cycles in which STATUS bit 0 is set (running, no context load or drain, no ``CTX`` or ``HALT`` in flight), since ``run`` was last set; wraps
    * - ``0x40C``
      - ``MAC_BEATS``
      - RO
-     - MAC beats since ``run`` was last set (one beat is MAC_COLUMNS x 2 MACs); wraps
+     - MAC beats since ``run`` was last set, counted at accumulation (one beat is MAC_COLUMNS x 2 MACs); wraps
    * - ``0x410``
      - ``MAC_COLUMNS``
      - RO
@@ -220,7 +229,8 @@ A write to a high half writes the whole instruction, from that held low half and
 Reads of either half read the SRAM.
 A configuration access to the code SRAM takes the SRAM in the cycle after its select, and wins over a context load, which repeats the read that it lost.
 
-Control: writing ``run`` from 0 to 1 clears ``CYCLES`` and ``MAC_BEATS``, clears the halted flag and loads context ``start_context`` (below), after which the tile issues.
+Control: writing ``run`` from 0 to 1 clears ``CYCLES`` and ``MAC_BEATS``, clears the halted flag and loads context ``start_context`` with the same drain as ``CTX`` (below), after which the tile issues.
+A new start during a load or drain restarts it.
 Writing ``run`` = 0 stops issue at once; instructions already past T complete.
 ``HALT`` clears ``run``.
 Writing ``CONTROL`` with ``run`` = 1 while it is already 1 only updates ``start_context``.
@@ -231,7 +241,7 @@ Route entries: each of the four link inputs has one 3-bit entry per tag, in a 4-
 Entry values are 0 local, 1 north output, 2 south output, 3 east output, 4 west output; 5 to 7 act as local.
 A route entry that names its own input's side is taken as written (the word goes back out where it came from).
 Route tables are cleared by the core reset.
-A write to the current context's route table takes effect on the next word at a queue head.
+A write to the current context's route table takes effect from the cycle after the write, also for a word already at a queue head.
 
 Instruction format
 ~~~~~~~~~~~~~~~~~~
@@ -405,9 +415,10 @@ A slot is ready when all of these hold:
 * If ``destination`` is an output, that output's injection queue has a free entry.
 * For ``LD``, ``LDA``, ``LDB`` and ``ST``: a request credit is held; for the three loads, the load-return queue has a free entry.
 * For ``MACB``, ``MACZ``, ``SETA``, ``SETB`` and ``ACCR``: the MAC engine is idle (no beat in flight, including its last accumulation). For ``MACB`` and ``MACZ`` also: no ``LDA`` or ``LDB`` is outstanding, counting from its fire to its write into the SRAM.
-* No register that the instruction reads, and no predicate that it tests, updates or writes, is pending (below).
+* No register that the instruction reads, and no predicate that it tests, updates or writes, is pending (below). Operand a is read by opcodes 1 to 8, 10 to 13 and 16 to 23 when ``a_queue`` is 0; operand b by opcodes 1 to 8, 10 to 13 and 16 to 25 when ``b_immediate`` is 0; ``ST`` also reads ``dest_index``.
 
 The ready slot with the lowest number fires.
+A load-return entry popped in a cycle is not free for a load that fires in the same cycle.
 In the cycle that it fires (T) the predicate update is applied, the trigger queue is popped if ``pop`` is set, and the injection entry, request credit and load-return entry are taken.
 A slot that reads a queue head without ``pop`` sees the same word again next time.
 
@@ -447,6 +458,8 @@ Accumulators are 40 bits and wrap.
 After the burst the sample counter is ``S + N`` and the coefficient counter ``K + C N``, both modulo their size.
 A burst runs one beat per cycle, independent of instruction issue.
 The engine is busy from the cycle after ``MACB`` fires until the last beat's accumulation is written.
+The first accumulation is written 6 cycles after ``MACB`` fires and the engine is idle N + 6 cycles after it fires, so a burst of N beats followed at once by the next costs N + 6 cycles.
+``SETA`` and ``SETB`` write no result; ``NOP``, ``MOVH`` and unknown opcodes write their result (0 for ``NOP`` and unknown opcodes).
 
 Load returns destined for A or B are written in cycles in which the burst does not read that SRAM.
 
@@ -551,7 +564,11 @@ Both ends of a link therefore see the link go up and down in the same cycle.
 While the link is down at an end, its sender holds its credit count at zero, drives no word and ignores credits, and its receiver empties its queue, ignores words and returns no credits.
 Once the link is up the receiver returns four credits, one per cycle, and then one for each word that leaves its queue.
 A word sent takes one credit when it enters the output register, and is in the receiver's queue at the end of the next cycle.
-Words in flight when a link goes down are lost at both ends, so software disables a link only when it is idle.
+Words on the wire and in the receiver's queue when a link goes down are lost, so software disables a link only when it is idle.
+A word that entered the output register in the cycle the link went down is held there with ``tx_valid`` low and sent first once the link is up again and a credit has returned.
+Injection queues keep their words while the link is down, and through words wait at their input queue's head.
+In the cycle in which the link goes down, a slot may still pop the input queue head; the queue is emptied at the end of that cycle.
+The link is up first in the second cycle after the tile's reset ends; if cycle m is the first with both ends up, ``rx_credit`` is high in cycles m + 1 to m + 4.
 A lone reset of one end needs no action at the other.
 Tile 0's west link is held down by the quad.
 
@@ -559,7 +576,7 @@ Inside the tile each link input has a 4-entry queue, and each link output has an
 A word at an input queue head is routed by the current context's entry for its input and tag.
 A word routed local waits for a slot that pops it.
 A word routed to an output competes for that output's register with the other inputs routed there and with the output's injection queue, round-robin, and moves when the output holds a credit.
-Each source's words leave in order; the order between sources is free.
+Each source's words leave in order; the order between sources is free (round-robin from north, south, east, west, injection after reset, moving past each winner).
 An injection entry is reserved when the sending instruction fires, filled in W (cycle 5), and can leave for the output register in cycle 6.
 Its reservation is free again in cycle 7, so seven entries carry one word per cycle, and the eighth covers a cycle lost to through traffic.
 
@@ -577,7 +594,7 @@ Tile ports
 
 Each tile port (``tileK_*``, K = 0 to 3) mirrors the tile's memory port.
 It has a 4-entry in-order request buffer and returns a credit pulse on ``tileK_req_credit`` when a request leaves the buffer.
-After reset it grants four credits, one per cycle, starting in the second cycle after reset ends.
+After reset it grants four credits, one per cycle, in cycles 2 to 5 after reset ends (cycle 0 is the first with ``core_rst_n`` high at the port).
 A request that arrives with no credit held by the tile is a protocol error and its outcome is undefined.
 Load data returns on ``tileK_rsp_valid`` and ``tileK_rsp_data`` in request order.
 
@@ -647,8 +664,13 @@ Memory tile registers
      - RO
      - bits 11:0 beats sent in the last or current block
 
-A start written while that engine is busy is ignored.
-A count of zero starts nothing.
+A start, base, stride or count written while that engine is busy is ignored, and so is a start with a count of zero.
+Counts of 2049 to 4095 run that many beats, with addresses modulo 2048, and the second word of a beat at word 2047 is word 0.
+The writer is busy from the cycle after its start until both words of its last beat are written; ``s_axis_tready`` is first high two cycles after the start's select.
+The reader is busy until its last beat is taken; its first reads arbitrate two cycles after the start's select and ``m_axis_tvalid`` can rise two cycles after that.
+``WRITE_STATUS`` bit 16 is set whenever the beat that ended the block carried ``tlast``, also if it was the last of ``count``.
+Each word of a stream beat arbitrates on its own, and the next beat waits until both words of the current one are granted.
+After reset tile port 0 has the first priority at every bank.
 
 Quad ports
 ----------
