@@ -115,11 +115,14 @@ module mac_array
   end
 
   // ACCUMULATOR READ
+  logic [MAC_COLUMNS-1:0][39:0] selected_row;
+  assign selected_row = accumulator[read_row];
+
   always_comb begin
     accumulator_value = 40'd0;
     for (int c = 0; c < MAC_COLUMNS; c++) begin
       if (read_column == 2'(c)) begin
-        accumulator_value = accumulator[read_row][c];
+        accumulator_value = selected_row[c];
       end
     end
   end

@@ -192,9 +192,12 @@ module router
     for (int i = 0; i < SIDES; i++) begin
       destination[i] = route_table[ROUTE_BITS * (SIDES * i + int'(head_tag[i])) +: ROUTE_BITS];
       routed_local[i] = (destination[i] == 3'd0) || (destination[i] > 3'd4);
-      for (int k = 0; k < SIDES; k++) begin
-        through_request[k][i] = head_valid[i] && (destination[i] == 3'(k + 1));
-      end
+    end
+  end
+
+  for (genvar i = 0; i < SIDES; i++) begin : g_through_input
+    for (genvar k = 0; k < SIDES; k++) begin : g_through_output
+      assign through_request[k][i] = head_valid[i] && (destination[i] == 3'(k + 1));
     end
   end
 

@@ -181,9 +181,27 @@ module tile_config
     route_storage_next = route_storage;
     if (write_route) begin
       if (route_high) begin
-        route_storage_next[route_context][47:24] = route_write_fields;
+        case (route_context)
+          3'd0: route_storage_next[0][47:24] = route_write_fields;
+          3'd1: route_storage_next[1][47:24] = route_write_fields;
+          3'd2: route_storage_next[2][47:24] = route_write_fields;
+          3'd3: route_storage_next[3][47:24] = route_write_fields;
+          3'd4: route_storage_next[4][47:24] = route_write_fields;
+          3'd5: route_storage_next[5][47:24] = route_write_fields;
+          3'd6: route_storage_next[6][47:24] = route_write_fields;
+          3'd7: route_storage_next[7][47:24] = route_write_fields;
+        endcase
       end else begin
-        route_storage_next[route_context][23:0] = route_write_fields;
+        case (route_context)
+          3'd0: route_storage_next[0][23:0] = route_write_fields;
+          3'd1: route_storage_next[1][23:0] = route_write_fields;
+          3'd2: route_storage_next[2][23:0] = route_write_fields;
+          3'd3: route_storage_next[3][23:0] = route_write_fields;
+          3'd4: route_storage_next[4][23:0] = route_write_fields;
+          3'd5: route_storage_next[5][23:0] = route_write_fields;
+          3'd6: route_storage_next[6][23:0] = route_write_fields;
+          3'd7: route_storage_next[7][23:0] = route_write_fields;
+        endcase
       end
     end
   end
@@ -238,13 +256,15 @@ module tile_config
   logic        read_code;
   logic        read_code_high;
   logic        read_hold_clock;
+  logic [47:0] selected_routes;
+  assign selected_routes = route_storage[route_context];
 
   always_comb begin
     register_read = 32'd0;
     if (in_route) begin
       for (int t = 0; t < 4; t++) begin
-        register_read[4*t +: 3] = route_storage[route_context][24*route_high + 3*t +: 3];
-        register_read[16 + 4*t +: 3] = route_storage[route_context][24*route_high + 12 + 3*t +: 3];
+        register_read[4*t +: 3] = selected_routes[24*route_high + 3*t +: 3];
+        register_read[16 + 4*t +: 3] = selected_routes[24*route_high + 12 + 3*t +: 3];
       end
     end
     case (access_addr)

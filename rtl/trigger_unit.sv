@@ -254,19 +254,17 @@ module trigger_unit
   // SHARED CONDITIONS
   logic [3:0][3:0] tag_hit;   // input queue, tag
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      for (int t = 0; t < 4; t++) begin
-        tag_hit[q][t] = local_valid[q] && (local_tag[q] == 2'(t));
-      end
+  for (genvar q = 0; q < 4; q++) begin : g_tag_q
+    for (genvar t = 0; t < 4; t++) begin : g_tag_t
+      assign tag_hit[q][t] = local_valid[q] && (local_tag[q] == 2'(t));
     end
   end
 
   // TRIGGERS
   logic [SLOTS-1:0] ready;
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
+  for (genvar i = 0; i < SLOTS; i++) begin : g_trigger
+    always @* begin
       logic predicate_match;
       logic link_ready;
       logic queue_ready;
