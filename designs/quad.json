@@ -66,7 +66,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=links",
+      "+test=banks",
+      "+test=stream",
+      "+test=config",
+      "+test=resets",
+      "+test=hazards",
+      "+test=ordering",
+      "+test=link_enable",
+      "+test=cfg_once"
     ]
   },
   "spec": "doc/interface.rst",

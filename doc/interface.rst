@@ -68,7 +68,7 @@ The slave is on ``cfg_clk``, with 32-bit data and a 16-bit byte address.
 Inputs are sampled and outputs change on rising ``cfg_clk`` edges only.
 It takes one access at a time, in the order write then read when both are offered in the same cycle.
 A new handshake can be taken while a response is pending, and its access starts after that response's handshake.
-Counted from the ``cfg_clk`` edge H that takes the last handshake of an access (address and data for a write), the response is valid from edge H + 1 for a quad register, an error response and DECERR, and from edge H + 4 for a partition or link control.
+Counted from the ``cfg_clk`` edge H that takes the last handshake of an access (address and data for a write), the response is valid from edge H + 1 for a quad register, DECERR and a strobe SLVERR, and from edge H + 4 for a partition or link control, also when that access ends with SLVERR because the core domain is in reset.
 Among errors DECERR comes first, then the strobe SLVERR, then the core-reset SLVERR, and read data is zero with any error.
 A write needs both its address and its data handshakes, in either order or together.
 ``s_axil_wstrb`` must be all ones; a write with any other strobe completes with SLVERR and changes nothing.
@@ -565,6 +565,8 @@ While the link is down at an end, its sender holds its credit count at zero, dri
 Once the link is up the receiver returns four credits, one per cycle, and then one for each word that leaves its queue.
 A word sent takes one credit when it enters the output register, and is in the receiver's queue at the end of the next cycle.
 Words on the wire and in the receiver's queue when a link goes down are lost, so software disables a link only when it is idle.
+When the peer takes the link down, a word or credit that this end loaded into its output register in the cycle before still shows in the first down cycle; the peer ignores it because it sees the link down in that cycle too.
+When the link goes down by this quad's own reset or enable, no word, credit or ``link_up`` shows at the quad's pins from that cycle on.
 A word that entered the output register in the cycle the link went down is held there with ``tx_valid`` low and sent first once the link is up again and a credit has returned.
 Injection queues keep their words while the link is down, and through words wait at their input queue's head.
 In the cycle in which the link goes down, a slot may still pop the input queue head; the queue is emptied at the end of that cycle.

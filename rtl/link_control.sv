@@ -10,7 +10,10 @@ module link_control
   output logic [8:0]  tile_peer_up,
   output logic [8:0]  pin_link_up,
   input  logic [8:0]  pin_peer_up,
-  input  logic [8:0]  tx_valid,
+  input  logic [8:0]  tile_tx_valid,
+  output logic [8:0]  pin_tx_valid,
+  input  logic [8:0]  tile_rx_credit,
+  output logic [8:0]  pin_rx_credit,
   input  logic [8:0]  rx_valid,
 
   // CONFIGURATION PORT
@@ -42,21 +45,34 @@ module link_control
   logic [3:0]  count_index;
   logic [31:0] read_value;
 
+  // RESET
+  // Registered once more, as the partitions do on entry, so that the enables
+  // clear on the same edge as the tiles' link registers.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_reset_n;
+  end
+
   // GATING
   // Both ends of a boundary link see it go up and down in the same cycle only
-  // if the enable gates the two directions without a register.
+  // if the enable gates the two directions without a register. A word or credit
+  // already in a tile's output register is gated too, so none shows at the pins
+  // in the cycle in which a local disable takes the link down.
   assign tile_peer_up = pin_peer_up & link_enable;
   assign pin_link_up = tile_link_up & link_enable;
+  assign pin_tx_valid = tile_tx_valid & link_enable;
+  assign pin_rx_credit = tile_rx_credit & link_enable;
   assign link_is_up = tile_link_up & pin_peer_up & link_enable;
 
   // WORD COUNTERS
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       word_sent <= 9'd0;
       word_received <= 9'd0;
       link_up_status <= 9'd0;
     end else begin
-      word_sent <= tx_valid & link_is_up;
+      word_sent <= tile_tx_valid & link_is_up;
       word_received <= rx_valid & link_is_up;
       link_up_status <= link_is_up;
     end
@@ -64,7 +80,7 @@ module link_control
 
   always_ff @(posedge core_clk) begin
     for (int link = 0; link < LINKS; link++) begin
-      if (!core_reset_n) begin
+      if (!reset_n) begin
         sent_count[link] <= 16'd0;
         received_count[link] <= 16'd0;
       end else begin
@@ -78,7 +94,7 @@ module link_control
   // The select is registered as a partition registers it. Address and data are
   // read from the bus in cycles 1 and 2, while quad config still holds them.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       write_access <= 1'b0;
       read_access <= 1'b0;
       read_late <= 1'b0;
@@ -90,7 +106,7 @@ module link_control
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       link_enable <= 9'd0;
     end else if (write_access & (cfg_addr == WORD_LINK_ENABLE)) begin
       link_enable <= cfg_wdata;

@@ -1,0 +1,156 @@
+Orbetello-MET verification
+==========================
+
+The quad is verified by one self-checking testbench, ``quad_tb`` in ``tb/quad_tb.sv``, written from the interface specification (Orbetello-MET interface) alone.
+It drives and observes the quad only at its pins, with the design instantiated once as ``dut``.
+Every value that a run checks is predicted by the reference model in ``model/quad_model_pkg.sv``.
+A run prints ``BENCH PASS`` as its last line when every check passed, and ``BENCH FAIL`` with the reason for each failed check otherwise.
+
+Testbench
+---------
+
+The bench surrounds the quad with the parts of the chip that it meets:
+
+* nine link neighbor models, one at each boundary link (north and south of every tile, east of tile 3)
+* an AXI4-Lite master that acts only on ``cfg_clk`` edges, found from ``cfg_phase``
+* an AXI4-Stream source and sink with seeded gaps and stalls
+* the reference model, run beside the quad.
+
+Each neighbor model follows the link protocol as a real neighbor quad would.
+It drives a registered ``link_up``, grants four credits once the link is up, one per cycle, and then one credit for each entry freed in its four-entry queue.
+Its sender holds its credit count at zero while the link is down, and a word caught by the link going down is held and sent first later.
+Receive stalls and send gaps are drawn from a seeded generator, so a run repeats exactly for a given ``+seed``.
+
+The reference model is a SystemVerilog package with three parts.
+The assembler builds 64-bit instructions field by field and sequences slots with a Johnson ring on the predicates, so that one update steps a program from slot to slot.
+The tile model is a sequential interpreter: each fire applies all of its effects before the next slot is chosen, loads return at once and the MAC engine is always idle.
+This gives the hardware's results for any program whose firing order does not depend on latency, and every bench program is written that way.
+The memory model covers the bank mapping and the stream engines' address generators.
+
+Stimulus and checks never reach inside the design.
+Tile state is seen through link outputs, ``STATUS``, ``CYCLES`` and ``MAC_BEATS``, and memory contents through the stream reader.
+Checks of outputs start only after the first reset has acted, and every word of SRAM that a run reads back has been written by that run, so the runs also hold from random start states.
+
+Runs
+----
+
+Each run is one ``+test`` value, about 10 ms to 0.8 s of simulation on the RTL and under 2 s for all ten together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 28 10
+
+   * - Run
+     - What it checks
+     - Design review case covered
+     - Cycles
+   * - ``workload``
+     - Samples and coefficients are streamed into the memory tile and loaded into each tile's SRAM A and B with ``LDA`` and ``LDB`` (322 loads per tile, with code written ahead of the tile in rounds). The compute phase runs as its own context from ``run`` to ``HALT`` on all four tiles at once: three bursts of 320 beats, each sliding the samples by two pairs, with four ``ACCR`` results stored by ``ST`` while the next burst runs. Results are streamed out and compared with the model, ``MAC_BEATS`` must be 960, and the run prints ``FIGURE mac_rate`` (2 x ``MAC_BEATS`` / ``CYCLES``, four tiles averaged) and fails below 1.9.
+     - MAC array fed at full rate
+     - 49,600
+   * - ``links``
+     - One word per cycle from a slot to an unshared output on all four tiles (at least 0.95 words per cycle each). A route written while words wait at a queue head applies to them. Through traffic shares tile 1's east output with its own sends, and flows cross the strip in both directions, first with random stalls and gaps, then at full rate, where the shared output must carry at least 0.95 words per cycle. Every word arrives once, in order per source.
+     - local sends and the injection queue
+     - 6,300
+   * - ``banks``
+     - A send fired one cycle before a load and the send that the load's data triggers leave one output exactly 7 cycles apart on every tile, which is the specification's 6-cycle load-to-trigger latency plus the cycle between the fires. Then all four tiles load back to back from bank 0 while the stream writer and reader work on the same bank. Every load, every read beat and every written word is checked, and each tile ends with an empty load-return queue and four request credits.
+     - request credits under bank contention, and no spare stage on the far tile's bus
+     - 5,300
+   * - ``stream``
+     - Writer and reader run at one beat per cycle, alone and together on different banks, then with random gaps and stalls. A block ends on ``tlast`` before its count, the waiting beats go to the next block, and ``tlast`` on the last counted beat sets the status flag. Status counts, a count of zero, start, base, stride and count written while busy, address wrap and a 2049-beat block at word 2047 are checked.
+     -
+     - 4,400
+   * - ``config``
+     - ``ID``, ``SCRATCH``, decode errors, strobe errors, unaligned addresses, unused offsets, register widths, ``MAC_COLUMNS``, the ``STATUS`` link bits, a write and a read offered together, a full code SRAM written and read back, a low-half write alone. A context switch from context 0 to 1 while code is written into context 2 and read from context 3: all fifteen sends of context 1 must follow in order and the code must read back as written. ``CYCLES`` stops at ``HALT`` and is 1 for a run of one ``HALT``.
+     - configuration write meeting a context load
+     - 13,000
+   * - ``resets``
+     - A configuration reset alone during traffic on all nine boundary links and both stream directions: no word lost or duplicated, the AXI4-Lite ready outputs low and ``cfg_phase`` high throughout, the first access taken on edge c3, ``SCRATCH`` cleared and ``LINK_ENABLE`` kept, ``LINK_COUNT`` equal to the neighbors' counts. A core reset alone in mid-traffic: every listed output low, partition and link-control accesses answered with SLVERR and no effect, error priority, then an access at the pin's release that must complete with OKAY and act, links that come back without stale credits, and every word sent after that delivered. Four more core reset pulses with an access at each of four offsets against ``cfg_clk``.
+     - link enables kept through a configuration reset, and the divider reset
+     - 7,200
+   * - ``hazards``
+     - Register reads meeting their writer in X2, X3 and W and from the register file, chains of dependent results, two writes to one register read through the bypass, every ALU opcode and an unknown one. A predicate tested while its result write is pending, a predicate updated while a result write to it is pending, and a pending result predicate. In each pair the slot taken on a stale value has the higher priority, so a missing interlock sends a wrong word.
+     - register and predicate hazards, and the bypass from X2 and X3
+     - 5,700
+   * - ``ordering``
+     - Tile 0 stores, loads the word back and only then signals tile 1, which must load the new value, while tiles 2 and 3 and both stream engines load from the same bank. A MAC burst right after ``LDA`` and ``LDB`` reads the new data, twice, with the memory rewritten between the passes under the reader's contention. An ``ACCR`` result leaves exactly N + 7 cycles after a send fired one cycle before an N-beat ``MACZ``. A context switch with three loads and an ``LDA`` outstanding: the next context's first load-return pop is its own load, and the ``LDA`` data is in SRAM A.
+     - store before signal, MAC burst before its loads, and a context switch with loads outstanding
+     - 11,900
+   * - ``link_enable``
+     - One boundary link disabled with no reset while its neighbor holds four credits, then enabled again with both neighbors stalled: exactly four words may arrive each way. The same link disabled under traffic, where only the words in the tile's own input queue may be lost. A lone core reset in mid-traffic with the neighbors running, ``LINK_ENABLE`` written in the first access after the release, and the first word sent two cycles after each link is up.
+     - credit restart after a lone reset, and an enable without a reset
+     - 5,000
+   * - ``cfg_once``
+     - The stream writer started with a beat already waiting on ``s_axis``: the block lands at its base and ``WRITE_STATUS`` counts 8. One reader start sends its count once. Three beats with stride 0 leave the last one in memory.
+     - one configuration write acting twice
+     - 600
+
+Two of the twelve runs allowed by the sign-off are kept for the counterexamples of the protocol models.
+
+Checks on every run
+-------------------
+
+These hold in every run, so a protocol error anywhere fails the run in which it happens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Checks
+   * - AXI4-Lite
+     - ``bvalid``, ``bresp``, ``rvalid``, ``rresp`` and ``rdata`` are held until taken, no response comes without its handshakes, and read data is zero with an error. A response is valid from edge H + 1 for quad registers and errors and from H + 4 for partitions and link control, for every access taken while no other response is pending.
+   * - AXI4-Stream
+     - ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` are held until ``m_axis_tready``, and ``tlast`` comes on the last beat of a block only.
+   * - links, toward the bench
+     - There is no ``tx_valid`` and no ``rx_credit`` while the link is down, no word without a credit, never more than four words in the neighbor's queue and never more than four credits held by the neighbor. ``rx_credit`` is high in cycles m + 1 to m + 4, where m is the first cycle with both ends up.
+   * - resets
+     - The outputs listed for each reset are low throughout it, from six cycles after the pin falls.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the plainest reading and checks it.
+
+* "Valid from edge H + n" and "high from edge c1" are read as the output changing on that edge, so the master first samples it on the next one. The rule after a configuration reset (ready from c1, taken on c3) fixes this reading.
+* The H + 1 latency for "an error response" is applied to every error, including SLVERR for a core-domain access during a core reset.
+* ``tx_valid`` and ``rx_credit`` are low in every cycle in which the link is down at that end, including the first one.
+* ``STATUS`` bits 27:24 hold north in bit 24, then south, east and west, in the order of the list and of the port indices in ``quad_pkg``.
+* ``CYCLES`` counts the cycle in which ``HALT`` fires and no later one, so a run of one ``HALT`` counts 1.
+* Registers, counters and accumulators are kept from one ``run`` to the next, and only the core reset clears them.
+
+Results
+-------
+
+With the RTL as it stands, eight runs pass and two fail.
+The figure is ``mac_rate`` 1.926 against the limit of 1.9 (``CYCLES`` 997 for 960 beats on every tile).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Failing check
+   * - ``workload``, ``links``, ``banks``, ``stream``, ``config``, ``hazards``, ``ordering``, ``cfg_once``
+     - pass
+     -
+   * - ``resets``
+     - fail
+     - In the first cycle of a core reset, four links show ``tx_valid`` and four show ``rx_credit`` while their ``link_up`` is already low. SLVERR for core-domain accesses during the core reset is valid from H + 4, not H + 1.
+   * - ``link_enable``
+     - fail
+     - When ``LINK_ENABLE`` clears a link, ``rx_credit`` is high in the first cycle down. At a core reset the links fail as in ``resets``.
+
+Running
+-------
+
+The sign-off builds and runs the bench with ``signoff run signoff/quad.toml --only design,bench``.
+The bench's plusargs entries are ``+test=NAME`` for each run above, and ``+seed=N`` changes the stalls, gaps and data.
+For a quick local build the RTL, ``model/fakeram7_128x64.sv``, the platform's ``fakeram_256x64`` model and a behavioural ``ICGx2_ASAP7_75t_L`` go to ``verilator --binary --timing`` with ``quad_tb`` as the top.
+
+Not checked
+-----------
+
+* Scan ports are tied off, and scan is covered by the project's own shift simulation.
+* Bank arbitration order between requesters is free in the specification, so the bench checks values and not which requester wins. The first priority of tile port 0 after reset is not checked.
+* The exact cycle of ``s_axis_tready`` and of the reader's first beat after a start's select, and the tile port's credit cycles after reset, lie behind the configuration bridge or inside the quad and are not seen at the pins.
+* A new start during a context load or drain, which restarts it, is not exercised.
