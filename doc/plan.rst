@@ -43,6 +43,35 @@ Levels
 ``MAC_COLUMNS`` in ``quad_pkg`` (1 to 3) sizes the MAC array and is set once, after the first synthesis, to bring the quad nearest 123,000 cells as placed.
 Partitions are instantiated with no parameter override.
 
+Cell counts
+~~~~~~~~~~~
+
+The first synthesis of every level (ORFS Yosys at the slow corner, before scan, taps and repair) gave 33,739 cells for the compute tile at two MAC columns, 16,653 for the memory tile and 2,780 for the top's own logic.
+With the synthesis settings that the flow now uses (``ABC_AREA = 1``, hierarchical compute tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - MAC_COLUMNS
+     - Compute tile
+     - Quad (4 tiles, memory tile 15,575, top 3,001)
+   * - 1
+     - 31,287
+     - 143,724
+   * - 2
+     - 36,104
+     - 162,992
+   * - 3
+     - 41,098
+     - 182,968
+
+Each column costs about 4,900 cells per tile.
+We set ``MAC_COLUMNS = 1``, the setting nearest 123,000, and the quad stays about 17% over the planned size.
+The excess is in the compute tile's flops, about 6,200 of them against the plan's 24,000 cells in all.
+The 16 instruction slots hold 1,024 bits and their decode flops beside them, the router's four input queues and four injection queues hold 48 entries of 34 bits, and the route tables of eight contexts and the 8-entry load-return queue of 64-bit words are flops too.
+Each of these is part of the function that the plan asks for, so we neither pad nor cut to reach the planned count.
+Placement adds about 1,500 cells per compute tile (taps and repair buffers).
+
 Modes are ``func`` and ``shift``.
 Clocks are ``core_clk`` (func), ``cfg_clk`` (func, generated) and ``scan_clk`` (shift, created on the ``core_clk`` port).
 

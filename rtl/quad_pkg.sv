@@ -2,7 +2,7 @@
 package quad_pkg;
 
   // SIZING
-  localparam int MAC_COLUMNS = 2;      // 1 to 3, set after the first synthesis
+  localparam int MAC_COLUMNS = 1;      // 1 to 3, set after the first synthesis
   localparam int MAC_ROWS = 2;
   localparam int TILES = 4;
 

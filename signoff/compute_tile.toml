@@ -18,6 +18,40 @@ sdc = ["constraints/compute_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/compute_tile.shift.sdc"]
 
+# PORT BUDGETS
+# Derived in the plan (Port budgets) from the top's wires between partitions.
+[[timing.port]]
+name = ["north_*", "south_*", "east_*", "west_*"]
+modes = ["func"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["mem_*", "cfg_*", "core_rst_n"]
+modes = ["func"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 
