@@ -34,7 +34,7 @@ Checks of outputs start only after the first reset has acted, and every word of 
 Runs
 ----
 
-Each run is one ``+test`` value, about 10 ms to 0.8 s of simulation on the RTL and under 2 s for all ten together.
+Each run is one ``+test`` value, about 10 ms to 1 s of simulation on the RTL and about 3.5 s for all ten together.
 
 .. list-table::
    :header-rows: 1
@@ -47,39 +47,39 @@ Each run is one ``+test`` value, about 10 ms to 0.8 s of simulation on the RTL a
    * - ``workload``
      - Samples and coefficients are streamed into the memory tile and loaded into each tile's SRAM A and B with ``LDA`` and ``LDB`` (322 loads per tile, with code written ahead of the tile in rounds). The compute phase runs as its own context from ``run`` to ``HALT`` on all four tiles at once: three bursts of 320 beats, each sliding the samples by two pairs, with four ``ACCR`` results stored by ``ST`` while the next burst runs. Results are streamed out and compared with the model, ``MAC_BEATS`` must be 960, and the run prints ``FIGURE mac_rate`` (2 x ``MAC_BEATS`` / ``CYCLES``, four tiles averaged) and fails below 1.9.
      - MAC array fed at full rate
-     - 49,600
+     - 39,500
    * - ``links``
-     - One word per cycle from a slot to an unshared output on all four tiles (at least 0.95 words per cycle each). A route written while words wait at a queue head applies to them. Through traffic shares tile 1's east output with its own sends, and flows cross the strip in both directions, first with random stalls and gaps, then at full rate, where the shared output must carry at least 0.95 words per cycle. Every word arrives once, in order per source.
+     - One word per cycle from a slot to an unshared output on all four tiles (at least 0.95 words per cycle each). A route written while words wait at a queue head applies to them. Through traffic shares tile 1's east output with its own sends, and flows cross the strip in both directions, first with random stalls and gaps, then at full rate, where the shared output must carry at least 0.95 words per cycle. Through words then go from the north inputs to the south and east outputs with every tag, from a south input to the north output, and from tile 3's east input back out east. Every word arrives once, in order per source, with its tag.
      - local sends and the injection queue
-     - 6,300
+     - 9,000
    * - ``banks``
-     - A send fired one cycle before a load and the send that the load's data triggers leave one output exactly 7 cycles apart on every tile, which is the specification's 6-cycle load-to-trigger latency plus the cycle between the fires. Then all four tiles load back to back from bank 0 while the stream writer and reader work on the same bank. Every load, every read beat and every written word is checked, and each tile ends with an empty load-return queue and four request credits.
+     - A send fired one cycle before a load and the send that the load's data triggers leave one output exactly 7 cycles apart on every tile, which is the specification's 6-cycle load-to-trigger latency plus the cycle between the fires. Then all four tiles load back to back from bank 0 while the stream writer and reader work on the same bank. Every load, every read beat and every written word is checked, and each tile ends with an empty load-return queue and four request credits. Last, all four tiles store to one bank without a pause while the reader reads a block with one word of each beat in that bank, once for each bank. Round-robin among six requesters lets a word wait for at most five other grants, so the 32 beats must leave within 6 x 32 + 4 cycles of the start's write response (plus 4 for sampling). Fixed priority would hold the reader until the tiles stop.
      - request credits under bank contention, and no spare stage on the far tile's bus
-     - 5,300
+     - 10,500
    * - ``stream``
-     - Writer and reader run at one beat per cycle, alone and together on different banks, then with random gaps and stalls. A block ends on ``tlast`` before its count, the waiting beats go to the next block, and ``tlast`` on the last counted beat sets the status flag. Status counts, a count of zero, start, base, stride and count written while busy, address wrap and a 2049-beat block at word 2047 are checked.
+     - Writer and reader run at one beat per cycle, alone and together on different banks, then with random gaps and stalls. A block ends on ``tlast`` before its count, the waiting beats go to the next block, and ``tlast`` on the last counted beat sets the status flag. Status counts, a count of zero, start, base, stride and count written while busy, address wrap and a 2049-beat block at word 2047 are checked. A block at odd word addresses with stride 51 puts both words of a beat in every bank and in many rows.
      -
-     - 4,400
+     - 4,600
    * - ``config``
-     - ``ID``, ``SCRATCH``, decode errors, strobe errors, unaligned addresses, unused offsets, register widths, ``MAC_COLUMNS``, the ``STATUS`` link bits, a write and a read offered together, a full code SRAM written and read back, a low-half write alone. A context switch from context 0 to 1 while code is written into context 2 and read from context 3: all fifteen sends of context 1 must follow in order and the code must read back as written. ``CYCLES`` stops at ``HALT`` and is 1 for a run of one ``HALT``.
+     - ``ID``, ``SCRATCH``, decode errors, strobe errors, unaligned addresses, unused offsets, register widths, ``MAC_COLUMNS``, the ``STATUS`` link bits, core-domain reads right after a memory tile register read (its return must be zero outside its own read), both route tables of all eight contexts on every tile written before any is read back, a write and a read offered together, a full code SRAM written and read back, a low-half write alone. A context switch from context 0 to 1 while code is written into context 2 and read from context 3: all fifteen sends of context 1 must follow in order and the code must read back as written. ``CYCLES`` stops at ``HALT`` and is 1 for a run of one ``HALT``.
      - configuration write meeting a context load
-     - 13,000
+     - 16,100
    * - ``resets``
      - A configuration reset alone during traffic on all nine boundary links and both stream directions: no word lost or duplicated, the AXI4-Lite ready outputs low and ``cfg_phase`` high throughout, the first access taken on edge c3, ``SCRATCH`` cleared and ``LINK_ENABLE`` kept, ``LINK_COUNT`` equal to the neighbors' counts. A core reset alone in mid-traffic: every listed output low, partition and link-control accesses answered with SLVERR and no effect, error priority, then an access at the pin's release that must complete with OKAY and act, links that come back without stale credits, and every word sent after that delivered. Four more core reset pulses with an access at each of four offsets against ``cfg_clk``.
      - link enables kept through a configuration reset, and the divider reset
      - 7,200
    * - ``hazards``
-     - Register reads meeting their writer in X2, X3 and W and from the register file, chains of dependent results, two writes to one register read through the bypass, every ALU opcode and an unknown one. A predicate tested while its result write is pending, a predicate updated while a result write to it is pending, and a pending result predicate. In each pair the slot taken on a stale value has the higher priority, so a missing interlock sends a wrong word.
+     - Register reads meeting their writer in X2, X3 and W and from the register file, chains of dependent results, two writes to one register read through the bypass, every ALU opcode and an unknown one. A predicate tested while its result write is pending, a predicate updated while a result write to it is pending, and a pending result predicate. In each pair the slot taken on a stale value has the higher priority, so a missing interlock sends a wrong word. Results that write no register but carry the index of a register reach W just as a store's high data, an a operand and a b operand of that index are read, and slot 13 reads a register written in the cycle before. Four slots on the south input, one per tag with the tag 1 slot first, take random words with gaps between them. Eight sends fill tile 0's west injection queue, whose link is held down, and a ninth must never fire.
      - register and predicate hazards, and the bypass from X2 and X3
-     - 5,700
+     - 10,300
    * - ``ordering``
      - Tile 0 stores, loads the word back and only then signals tile 1, which must load the new value, while tiles 2 and 3 and both stream engines load from the same bank. A MAC burst right after ``LDA`` and ``LDB`` reads the new data, twice, with the memory rewritten between the passes under the reader's contention. An ``ACCR`` result leaves exactly N + 7 cycles after a send fired one cycle before an N-beat ``MACZ``. A context switch with three loads and an ``LDA`` outstanding: the next context's first load-return pop is its own load, and the ``LDA`` data is in SRAM A.
      - store before signal, MAC burst before its loads, and a context switch with loads outstanding
      - 11,900
    * - ``link_enable``
-     - One boundary link disabled with no reset while its neighbor holds four credits, then enabled again with both neighbors stalled: exactly four words may arrive each way. The same link disabled under traffic, where only the words in the tile's own input queue may be lost. A lone core reset in mid-traffic with the neighbors running, ``LINK_ENABLE`` written in the first access after the release, and the first word sent two cycles after each link is up.
+     - One boundary link disabled with no reset while its neighbor holds four credits, then enabled again with both neighbors stalled: exactly four words may arrive each way. The same link disabled under traffic, where only the words in the tile's own input queue may be lost. A lone core reset in mid-traffic with the neighbors running, ``LINK_ENABLE`` written in the first access after the release, and the first word sent two cycles after each link is up. After each of two more core resets, tiles 0 and 1 get a word address on their north links in the same cycle, so that tile 0's store and tile 1's load meet at bank 6 as its first access since the reset. Tile port 0 must win, and tile 1 must load the new value. Tile 0 uses the bank last before the second reset.
      - credit restart after a lone reset, and an enable without a reset
-     - 5,000
+     - 7,100
    * - ``cfg_once``
      - The stream writer started with a beat already waiting on ``s_axis``: the block lands at its base and ``WRITE_STATUS`` counts 8. One reader start sends its count once. Three beats with stride 0 leave the last one in memory.
      - one configuration write acting twice
@@ -121,24 +121,31 @@ Where the specification leaves a choice, the bench takes the plainest reading an
 Results
 -------
 
-With the RTL as it stands, eight runs pass and two fail.
+With the RTL as it stands, all ten runs pass in about 3.5 s of simulation together (``rtl_simulation_s`` from the sign-off's bench check).
 The figure is ``mac_rate`` 1.926 against the limit of 1.9 (``CYCLES`` 997 for 960 beats on every tile).
+In the ``banks`` run the reader's last beat leaves 47 cycles inside its bound at every bank.
+
+The mutation check of each level gives these figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Result
-     - Failing check
-   * - ``workload``, ``links``, ``banks``, ``stream``, ``config``, ``hazards``, ``ordering``, ``cfg_once``
-     - pass
-     -
-   * - ``resets``
-     - fail
-     - In the first cycle of a core reset, four links show ``tx_valid`` and four show ``rx_credit`` while their ``link_up`` is already low. SLVERR for core-domain accesses during the core reset is valid from H + 4, not H + 1.
-   * - ``link_enable``
-     - fail
-     - When ``LINK_ENABLE`` clears a link, ``rx_credit`` is high in the first cycle down. At a core reset the links fail as in ``resets``.
+   * - Level
+     - All (at least 26 of 30)
+     - Control (at least 14 of 20)
+     - Survivors
+   * - ``compute_tile``
+     - 29 of 30
+     - 19 of 20
+     - 2, both below
+   * - ``memory_tile``
+     - 30 of 30
+     - 18 of 20 (one set aside)
+     - 2, both below
+   * - ``quad``
+     - 30 of 30 (one proved equivalent)
+     - 20 of 20
+     - none
 
 Running
 -------
@@ -151,6 +158,16 @@ Not checked
 -----------
 
 * Scan ports are tied off, and scan is covered by the project's own shift simulation.
-* Bank arbitration order between requesters is free in the specification, so the bench checks values and not which requester wins. The first priority of tile port 0 after reset is not checked.
+* Bank arbitration order between requesters is free in the specification, so the bench checks values, the first priority of tile port 0 after reset and the wait bound that round-robin gives, and not which requester wins otherwise.
 * The exact cycle of ``s_axis_tready`` and of the reader's first beat after a start's select, and the tile port's credit cycles after reset, lie behind the configuration bridge or inside the quad and are not seen at the pins.
 * A new start during a context load or drain, which restarts it, is not exercised.
+
+Mutants not caught
+------------------
+
+These survivors of the mutation check change only what never reaches a pin or what the specification leaves free, so no test written from the specification catches them.
+
+* ``compute_tile``, ``rtl/tile_config.sv`` line 239, bit 42 of the current route table stuck at 1. The bit is in the west input's entry for tag 2. The mutants of this level sit in tile 0, whose west link the quad holds down, so its west input never holds a word to route.
+* ``compute_tile``, ``rtl/injection_queue.sv`` line 72, the entry load of the west injection queue taken without its write. The entries are rewritten while the queue waits, but tile 0's west output never sends, so no entry reaches a pin. The queue's count of free entries, which the ``hazards`` run does see, is not affected.
+* ``memory_tile``, ``rtl/bank_arbiter.sv`` line 24, the round-robin pointer of bank 3 also updated in a cycle without a grant. After an idle cycle the bank starts again from tile port 0, as after reset. While any requester waits the bank grants every cycle and the pointer moves as before, so the wait bound of five other grants still holds, and which requester goes first is free.
+* ``memory_tile``, ``rtl/stream_reader.sv`` line 137, the reset of the reader's low-word flag inverted. The low word of a beat then keeps arbitrating after its grant until the high word is granted, and the beat carries the low word as read at its last grant. A write by another requester would have to land between the two grants to show this, and the order of those grants is free. The extra requests slow a beat only when both of its banks are busy, by an amount that depends on that free order, and we found no bound in the specification that they break.

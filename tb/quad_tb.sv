@@ -994,8 +994,9 @@ module quad_tb;
     end
   endtask
 
-  // Words of one source seen at one destination: in order, never twice, and complete from strict_from
-  task automatic check_flow(int source, int destination, logic [1:0] tag, int strict_from, string what);
+  // Words of one source seen at one destination from log index first_index: in order, never twice, and
+  // complete from strict_from
+  task automatic check_flow(int source, int destination, logic [1:0] tag, int strict_from, string what, int first_index = 0);
     int last;
     int received;
     int missing;
@@ -1003,7 +1004,7 @@ module quad_tb;
     foreach (seen[n]) seen[n] = 1'b0;
     last = -1;
     received = 0;
-    for (int j = 0; j < nb_log_count[destination]; j++) begin
+    for (int j = first_index; j < nb_log_count[destination]; j++) begin
       logic [33:0] w;
       int sequence_number;
       w = nb_log[destination][j];
@@ -1392,6 +1393,7 @@ module quad_tb;
   task automatic test_links();
     program_t listing;
     int first [LINKS];
+    int through_sent [LINKS];
     int sources [4];
     logic [31:0] low;
     logic [31:0] high;
@@ -1500,11 +1502,70 @@ module quad_tb;
         check(total >= 0.95, $sformatf("shared output carries %0.3f words per cycle", total));
       end
     end
+
+    // Through words from the north inputs to the south and east outputs, and an east word sent back east
+    //   north 0 tag 3: tile 0 north to south
+    //   north 1 tag 1: tile 1 north to east, tiles 2 and 3 west to east, out at the east link
+    //   north 2 tag 2: tile 2 north to south
+    //   north 3 tag 0: tile 3 north to south
+    //   south 1 tag 2: tile 1 south to north
+    //   east tag 1: tile 3 east back to east
+    for (int t = 0; t < 4; t++) begin
+      low = '0;
+      high = '0;
+      case (t)
+        0: low = with_route(low, 0, 3, ROUTE_SOUTH);
+        1: low = with_route(with_route(low, 0, 1, ROUTE_EAST), 1, 2, ROUTE_NORTH);
+        2: low = with_route(low, 0, 2, ROUTE_SOUTH);
+        default: low = with_route(low, 0, 0, ROUTE_SOUTH);
+      endcase
+      if (t >= 2) high = with_route(high, 1, 1, ROUTE_EAST);
+      if (t == 3) high = with_route(high, 0, 1, ROUTE_EAST);
+      write_routes(t, 2, low, high);
+      write_program(t, 2, empty_program());
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      nb_stall_pct[k] = 25;
+      nb_gap_pct[k] = 20;
+      first[k] = nb_log_count[k];
+      through_sent[k] = nb_send_count[k];
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, 2);
+    send_flow(0, 200, 2'd3);
+    send_flow(1, 200, 2'd1);
+    send_flow(2, 200, 2'd2);
+    send_flow(3, 200, 2'd0);
+    send_flow(5, 200, 2'd2);
+    send_flow(EAST_LINK, 200, 2'd1);
+    for (int k = 0; k < LINKS; k++) wait_sent(k);
+    wait_links_quiet(100);
+    for (int t = 0; t < 4; t++) stop_tile(t);
+    check_flow(0, 4, 2'd3, through_sent[0], "through traffic north 0 to south 0", first[4]);
+    check_flow(1, EAST_LINK, 2'd1, through_sent[1], "through traffic north 1 to east", first[EAST_LINK]);
+    check_flow(2, 6, 2'd2, through_sent[2], "through traffic north 2 to south 2", first[6]);
+    check_flow(3, 7, 2'd0, through_sent[3], "through traffic north 3 to south 3", first[7]);
+    check_flow(5, 1, 2'd2, through_sent[5], "through traffic south 1 to north 1", first[1]);
+    check_flow(EAST_LINK, EAST_LINK, 2'd1, through_sent[EAST_LINK], "through traffic east back to east", first[EAST_LINK]);
     for (int k = 0; k < LINKS; k++) begin
       $display("links: neighbor on link %0d held up to %0d words (generator 0x%08h)", k, nb_max_fifo[k], nb_random[k]);
       check(nb_max_fifo[k] <= 4, $sformatf("link %0d neighbor queue reached %0d", k, nb_max_fifo[k]));
     end
   endtask
+
+  localparam int FAIR_BEATS = 32;
+
+  // Stores the address taken from the north input to that word for as long as the tile runs
+  function automatic program_t store_loop_program();
+    program_t listing;
+    listing = empty_program();
+    listing[0] = step(on_queue(op_ri(OP_ADD, TO_REGISTER, 4, HEAD, 0), Q_NORTH, 1), 0, 1);
+    listing[1] = at_state(store(4, 0, 4, 4), 1, 1);
+    return listing;
+  endfunction
+
+  function automatic int store_loop_word(int tile, int bank);
+    return 8 * (240 + tile) + bank;
+  endfunction
 
   // TEST: BANK CONTENTION AND LOAD LATENCY
   task automatic test_banks();
@@ -1579,6 +1640,43 @@ module quad_tb;
       check_idle_status(t, "after bank contention");
     end
     stream_check(1024, 8, 96, "writer on bank 0 under contention");
+
+    // Reader wait bound at each bank while all four tiles store to that bank without a pause.
+    // Round-robin among six requesters lets each word of a beat wait for at most five other grants, and
+    // the next beat arbitrates in the cycle after, so N beats take at most 6 N cycles from the first
+    // arbitration. That comes within two cycles of the start's select, which is before the write
+    // response, and a granted beat reaches m_axis two cycles later. The last beat must therefore leave
+    // within 6 N + 4 cycles of the response, and we allow four more for the bench's own sampling.
+    // Fixed priority would hold the reader until the tiles stop.
+    for (int t = 0; t < 4; t++) write_program(t, 2, store_loop_program());
+    for (int bank = 0; bank < 8; bank++) begin
+      int base;
+      longint deadline;
+      longint last_beat;
+      base = (bank + 7) % 8;
+      for (int t = 0; t < 4; t++) begin
+        start_tile(t, 2);
+        send_word(t, 2'd0, 32'(store_loop_word(t, bank)));
+      end
+      cycles(30);
+      configure_reader(base, 8, FAIR_BEATS);
+      sink_first = sink_count;
+      axi_write(READ_CONTROL, 32'h1);
+      deadline = cycle + 6 * FAIR_BEATS + 8;
+      while (sink_count < sink_first + FAIR_BEATS && cycle <= deadline) @(posedge core_clk);
+      for (int t = 0; t < 4; t++) stop_tile(t);
+      wait_sink(sink_first + FAIR_BEATS);
+      cycles(8);
+      last_beat = sink_cycle[sink_first + FAIR_BEATS - 1];
+      $display("banks: reader beside four storing tiles at bank %0d sent %0d beats, the last %0d cycles before its bound", bank, FAIR_BEATS, deadline - last_beat);
+      check(last_beat <= deadline, $sformatf("bank %0d: reader beside four storing tiles sent its last beat %0d cycles after its bound", bank, last_beat - deadline));
+      check_read_beats(sink_first, base, 8, FAIR_BEATS, $sformatf("reader beside four storing tiles at bank %0d", bank));
+      for (int t = 0; t < 4; t++) begin
+        model_memory.write(store_loop_word(t, bank), {2{32'(store_loop_word(t, bank))}});
+        check_idle_status(t, "after storing without a pause");
+      end
+    end
+    stream_check(store_loop_word(0, 0), 2, 16, "words stored without a pause");
   endtask
 
   // TEST: STREAM PORT
@@ -1719,12 +1817,19 @@ module quad_tb;
     expect_read(READ_STATUS, 32'h0000_0801, "READ_STATUS after 2049 beats", 32'h0000_0FFF);
     axi_write(WRITE_BASE, 32'hFFFF_FFFF);
     expect_read(WRITE_BASE, 32'h0000_07FF, "WRITE_BASE width");
+
+    // Beats at odd word addresses, so that both words of a beat visit every bank and many rows
+    beats.delete();
+    for (int n = 0; n < 40; n++) beats.push_back(random_beat());
+    stream_write(1, 51, beats);
+    stream_check(1, 51, 40, "beats at odd word addresses");
   endtask
 
   // TEST: CONFIGURATION, CODE LOAD AND CONTEXT SWITCH
   task automatic test_config();
     program_t listing;
     program_t filler;
+    logic [31:0] routes [4][8][2];
     logic [31:0] value;
     logic [1:0] response;
     logic [1:0] status_response;
@@ -1752,6 +1857,10 @@ module quad_tb;
     axi_write(16'h00FC, 32'hFFFF_FFFF);
     expect_read(16'h00FC, 32'h0, "unused quad offset after a write");
     expect_read(16'h1FFC, 32'h0, "unused memory tile offset");
+
+    // The memory tile's return is zero outside its own read, so the reads that follow see no stride bits
+    axi_write(WRITE_STRIDE, 32'h0000_05A5);
+    expect_read(WRITE_STRIDE, 32'h0000_05A5, "WRITE_STRIDE");
     expect_read(QUAD_LINK_ENABLE, 32'h0, "LINK_ENABLE after reset");
     for (int k = 0; k < LINKS; k++) expect_read(16'(QUAD_LINK_COUNT + 4 * k), 32'h0, "LINK_COUNT after reset");
     for (int t = 0; t < 4; t++) begin
@@ -1765,6 +1874,25 @@ module quad_tb;
     expect_read(tile_address(0, TILE_ROUTE_HIGH + 8 * 3), 32'h1234_5670, "ROUTE_HIGH");
     axi_write(tile_address(0, TILE_ROUTE_LOW + 8 * 3), 32'h0);
     axi_write(tile_address(0, TILE_ROUTE_HIGH + 8 * 3), 32'h0);
+
+    // Route tables of every context on every tile, all written before any is read back
+    for (int t = 0; t < 4; t++) begin
+      for (int c = 0; c < 8; c++) begin
+        routes[t][c][0] = bench_random();
+        routes[t][c][1] = bench_random();
+        axi_write(tile_address(t, TILE_ROUTE_LOW + 8 * c), routes[t][c][0]);
+        axi_write(tile_address(t, TILE_ROUTE_HIGH + 8 * c), routes[t][c][1]);
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int c = 0; c < 8; c++) begin
+        expect_read(tile_address(t, TILE_ROUTE_LOW + 8 * c), routes[t][c][0] & 32'h7777_7777, $sformatf("tile %0d ROUTE_LOW[%0d]", t, c));
+        expect_read(tile_address(t, TILE_ROUTE_HIGH + 8 * c), routes[t][c][1] & 32'h7777_7777, $sformatf("tile %0d ROUTE_HIGH[%0d]", t, c));
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int c = 0; c < 8; c++) write_routes(t, c, '0, '0);
+    end
 
     // Code load and readback of a whole code SRAM
     for (int i = 0; i < 128; i++) begin
@@ -2043,6 +2171,8 @@ module quad_tb;
   endtask
 
   // TEST: HAZARDS
+  localparam int W_STAGE_WORD = 1536;
+
   function automatic program_t hazard_registers(int tile);
     program_t listing;
     int k;
@@ -2110,8 +2240,54 @@ module quad_tb;
     return listing;
   endfunction
 
+  // Results that write no register but carry a register's index reach W just as the store, an a
+  // operand and a b operand with that index are read in R. Slot 13 then reads the register that slot 12
+  // wrote in the cycle before.
+  function automatic program_t hazard_w_stage(int tile);
+    program_t listing;
+    listing = empty_program();
+    listing[0] = step(op_ri(OP_ADD, TO_REGISTER, 4, HEAD, W_STAGE_WORD + 8 * tile), 0, 8);
+    listing[1] = step(op_ri(OP_ADD, TO_REGISTER, 5, HEAD, -1234 - tile), 1, 8);
+    listing[2] = step(op_ri(OP_ADD, TO_REGISTER, 6, HEAD, 2345 + tile), 2, 8);
+    listing[3] = step(op_ri(OP_ADD, TO_NORTH, 5, HEAD, 16'h0F5), 3, 8);
+    listing[4] = step(op_ri(OP_ADD, TO_NORTH, 6, HEAD, 16'h1E6), 4, 8);
+    listing[5] = step(op_ri(OP_XOR, TO_NONE, 4, HEAD, 16'h0C4), 5, 8);
+    listing[6] = step(op_ri(OP_ADD, TO_NONE, 0, HEAD, 0), 6, 8);
+    listing[7] = step(store(4, 0, 5, 6), 7, 8);
+    listing[8] = step(op_ri(OP_ADD, TO_NORTH, 3, 6, 0), 8, 8);
+    listing[9] = step(op_rr(OP_ADD, TO_NORTH, 0, HEAD, 4), 9, 8);
+    listing[10] = step(load(4, 0), 10, 8);
+    listing[11] = step(on_queue(op_ri(OP_MOVH, TO_NORTH, 1, HEAD, 0), Q_LOAD, 0), 11, 8);
+    listing[12] = step(on_queue(op_ri(OP_ADD, TO_REGISTER, 7, HEAD, 0), Q_LOAD, 1), 12, 8);
+    listing[13] = step(op_ri(OP_ADD, TO_NORTH, 2, 7, 1), 13, 8);
+    listing[14] = at_state(halt(), 14, 8);
+    return listing;
+  endfunction
+
+  // One slot per tag on the south input, the tag 1 slot first. Slot 3 must wait for its queue like the others.
+  function automatic program_t hazard_tags();
+    program_t listing;
+    listing = empty_program();
+    listing[0] = on_queue(op_ri(OP_ADD, TO_NORTH, 1, HEAD, 16'h101), Q_SOUTH, 1, 1);
+    listing[1] = on_queue(op_ri(OP_XOR, TO_NORTH, 0, HEAD, 16'h0F0), Q_SOUTH, 1, 0);
+    listing[2] = on_queue(op_ri(OP_SUB, TO_NORTH, 2, HEAD, 16'h033), Q_SOUTH, 1, 2);
+    listing[3] = on_queue(op_ri(OP_ADD, TO_NORTH, 3, HEAD, -2047), Q_SOUTH, 1, 3);
+    return listing;
+  endfunction
+
+  // Eight sends fill the west injection queue of tile 0, whose link the quad holds down, so slot 0 must
+  // never fire
+  function automatic program_t west_fill_program();
+    program_t listing;
+    listing = empty_program();
+    listing[0] = step(op_ri(OP_ADD, TO_WEST, 0, HEAD, 16'h0DD), 8, 5);
+    for (int s = 0; s < 8; s++) listing[1 + s] = step(op_ri(OP_ADD, TO_WEST, s % 4, HEAD, s), s, 5);
+    return listing;
+  endfunction
+
   task automatic test_hazards();
     int first [4];
+    logic [31:0] status;
     enable_links(ALL_LINKS);
     wait_links_up(ALL_LINKS);
     for (int t = 0; t < 4; t++) begin
@@ -2131,6 +2307,53 @@ module quad_tb;
       check_predicates(t, "after the hazard chains");
       check_tile_output(t, NORTH, t, first[t], "hazard chains");
     end
+
+    // Results in W that write no register
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, 3, hazard_w_stage(t));
+      first[t] = nb_log_count[t];
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, 3);
+    for (int t = 0; t < 4; t++) begin
+      void'(model_tile[t].run());
+      check(model_tile[t].halted, "model: W-stage program did not halt");
+      wait_halted(t);
+    end
+    cycles(20);
+    for (int t = 0; t < 4; t++) check_tile_output(t, NORTH, t, first[t], "operands read beside a result in W");
+
+    // Tag checks and queue heads on the south input, with gaps between the words
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, 4, hazard_tags());
+      first[t] = nb_log_count[t];
+      nb_gap_pct[4 + t] = 30;
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, 4);
+    for (int n = 0; n < 64; n++) begin
+      for (int t = 0; t < 4; t++) begin
+        logic [31:0] data;
+        logic [1:0] tag;
+        data = bench_random();
+        tag = 2'(bench_random() >> 7);
+        send_word(4 + t, tag, data);
+        model_tile[t].push_input(SOUTH, tag, data);
+      end
+    end
+    for (int t = 0; t < 4; t++) wait_sent(4 + t);
+    wait_links_quiet(50);
+    run_models();
+    for (int t = 0; t < 4; t++) begin
+      stop_tile(t);
+      check_tile_output(t, NORTH, t, first[t], "slots chosen by the tag of the south input's head");
+    end
+
+    // A full injection queue blocks its senders
+    write_program(0, 5, west_fill_program());
+    start_tile(0, 5);
+    cycles(100);
+    read_status(0, status);
+    check(status[15:8] == ring_value(8, 5), $sformatf("tile 0 predicates 0x%02h after filling the west injection queue, expected 0x%02h (eight sends and no ninth)", status[15:8], ring_value(8, 5)));
+    stop_tile(0);
   endtask
 
   // TEST: ORDERING
@@ -2348,6 +2571,54 @@ module quad_tb;
     wait_sink(sink_first + 512);
   endtask
 
+  // RACE_WORD is in bank 6. Tile 0 stores to it, then loads it back and sends it north, and tile 1 loads it
+  // and sends it north.
+  localparam int RACE_WORD = 8 * 100 + 6;
+
+  function automatic program_t race_store_program(int value);
+    program_t listing;
+    listing = empty_program();
+    listing[0] = step(op_ri(OP_ADD, TO_REGISTER, 5, HEAD, value), 0, 2);
+    listing[1] = step(on_queue(store(HEAD, 0, 5, 5), Q_NORTH, 0), 1, 2);
+    listing[2] = step(on_queue(load(HEAD, 0), Q_NORTH, 1), 2, 2);
+    listing[3] = at_state(on_queue(op_ri(OP_ADD, TO_NORTH, 1, HEAD, 0), Q_LOAD, 1), 3, 2);
+    return listing;
+  endfunction
+
+  function automatic program_t race_load_program();
+    program_t listing;
+    listing = empty_program();
+    listing[0] = on_queue(load(HEAD, 0), Q_NORTH, 1);
+    listing[1] = on_queue(op_ri(OP_ADD, TO_NORTH, 1, HEAD, 0), Q_LOAD, 1);
+    return listing;
+  endfunction
+
+  // Both addresses wait at the neighbors until one LINK_ENABLE write brings links 0 and 1 up together, so
+  // they arrive in the same cycle. Tile 0's store and tile 1's load then meet at the bank in the same
+  // cycle, and as the bank's first access since reset tile port 0 must win.
+  task automatic race_after_reset(int value, string what);
+    int first [2];
+    write_program(0, 1, race_store_program(value));
+    write_program(1, 1, race_load_program());
+    for (int t = 0; t < 2; t++) begin
+      first[t] = nb_log_count[t];
+      nb_gap_pct[t] = 0;
+      send_word(t, 2'd0, 32'(RACE_WORD));
+    end
+    start_tile(0, 1);
+    start_tile(1, 1);
+    cycles(40);
+    enable_links(ALL_LINKS);
+    wait_logged(0, first[0] + 1);
+    wait_logged(1, first[1] + 1);
+    cycles(20);
+    check(nb_log_count[0] == first[0] + 1 && nb_log[0][first[0]] == {2'd1, 32'(value)}, $sformatf("%s: tile 0 read back 0x%08h, expected 0x%08h", what, nb_log[0][first[0]][31:0], 32'(value)));
+    check(nb_log_count[1] == first[1] + 1 && nb_log[1][first[1]] == {2'd1, 32'(value)}, $sformatf("%s: tile 1 loaded 0x%08h beside tile 0's store of 0x%08h", what, nb_log[1][first[1]][31:0], 32'(value)));
+    stop_tile(0);
+    stop_tile(1);
+    model_memory.write(RACE_WORD, {2{32'(value)}});
+  endtask
+
   // TEST: LINK ENABLE
   task automatic test_link_enable();
     int strict_from [LINKS];
@@ -2438,6 +2709,14 @@ module quad_tb;
     for (int k = 0; k < LINKS; k++) begin
       check(nb_max_fifo[k] <= 4, $sformatf("link %0d neighbor queue reached %0d", k, nb_max_fifo[k]));
     end
+
+    // First access to a bank after each of two core resets, with tile 0 the last to use it before the second
+    pulse_core_reset(4);
+    for (int t = 0; t < 4; t++) model_tile[t].core_reset();
+    race_after_reset(1234, "first race after a core reset");
+    pulse_core_reset(4);
+    for (int t = 0; t < 4; t++) model_tile[t].core_reset();
+    race_after_reset(-567, "second race after a core reset");
   endtask
 
   // TEST: ONE CONFIGURATION WRITE ACTS ONCE
