@@ -1,0 +1,159 @@
+read_db $::env(INPUT_DB)
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(FUNC_SDC)
+set design $::env(DESIGN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# LOAD
+# The logic power comes from the slow-corner libraries at the flow's activity, times a margin for wire
+# load and the typical corner. The drop allowed is the level's share of the supply.
+set_power_activity -input -activity $::env(POWER_ACTIVITY)
+array set scene_keys {}
+set power [sta::design_power [sta::parse_scene scene_keys]]
+set logic_power [expr {[lindex $power 3] - [lindex $power 19]}]
+set macro_power [lindex $power 19]
+set supply 0.63
+set allowed [expr {$::env(IR_DROP_BUDGET) * $supply}]
+
+# Resistances per um of the platform's minimum-width wires, and per cut
+set m1 70.4
+set m2 46.2
+set m5 [expr {19.3 * 0.024 / 0.12}]
+set m6 [expr {11.86 * 0.032 / 0.288}]
+set via_stack [expr {17.2 + 17.2 + 11.8}]
+set via5 11.8
+set via6 8.2
+
+# Smallest pitch q at which a strap fed at both ends by the layer above, carrying j per um, stays
+# within drop = j * q * (via / 2 + strap * q / 8)
+proc strap_pitch {load strap via drop} {
+  set a [expr {$strap / 8.0}]
+  set b [expr {$via / 2.0}]
+  set c [expr {-$drop / $load}]
+  return [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+}
+
+if {$design ne "quad"} {
+  # STRAP PITCH
+  # Standard-cell current flows from the M5 straps down a via stack into the M1 and M2 rails and along
+  # them, and the worst point sits midway between two straps. Where the pins are on M6, the M5 straps
+  # carry the current on to the M6 straps and take half of the drop.
+  set current [expr {$logic_power * $::env(PDN_MARGIN) / $supply}]
+  set load [expr {$current / (($core_height / 0.54 + 1) * $core_width)}]
+  set rail_share [expr {$::env(TOP_LAYER) eq "M5" ? 1.0 : 0.5}]
+  set rail [expr {1.0 / (1.0 / $m1 + 1.0 / $m2)}]
+  set pitch [strap_pitch $load $rail $via_stack [expr {$allowed * $rail_share}]]
+
+  # The same straps cross the SRAMs and feed their M4 supply bars. A bar fed at one end only drops about
+  # 6 mV over 16.7 um at 3 mW, so at least two straps of each net must cross every SRAM.
+  set sram_width 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set sram_width [expr {min($sram_width, [[$inst getMaster] getWidth] / double($dbu))}]
+    }
+  }
+  set sram_pitch [expr {($sram_width - 0.4) / 2}]
+  set m5_pitch [expr {floor(min($pitch, $sram_pitch) / 0.096) * 0.096}]
+  utl::info FLW 20 [format "logic %.2f mW, %.3f uA/um of rail: %.1f um for %.1f mV, %.1f um for the SRAMs, M5 pitch %.3f um" \
+    [expr {$logic_power * 1e3}] [expr {$load * 1e6}] $pitch [expr {$allowed * $rail_share * 1e3}] $sram_pitch $m5_pitch]
+
+  # CORE GRID
+  define_pdn_grid -name core -voltage_domains CORE -pins $::env(TOP_LAYER)
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+
+  # An M5 strap of the memory tile gathers current from the rails, or from an SRAM below it, and carries
+  # it to the M6 straps. The tighter of the two pitches is taken.
+  if {$::env(TOP_LAYER) eq "M6"} {
+    set logic_gather [expr {$load * $m5_pitch / 0.54}]
+    set macro_gather [expr {$macro_power / $supply / 8 / floor($sram_width / $m5_pitch) / 42.0}]
+    set gather [expr {max($logic_gather, $macro_gather)}]
+    set pitch [strap_pitch $gather $m5 $via5 [expr {$allowed * (1 - $rail_share)}]]
+    set m6_pitch [expr {floor($core_height / ceil($core_height / $pitch) / 0.128) * 0.128}]
+    utl::info FLW 21 [format "M6 pitch %.3f um" $m6_pitch]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [expr {$m6_pitch / 2}]
+    add_pdn_connect -grid core -layers {M5 M6}
+  }
+
+  # SRAM GRIDS
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_128x64} \
+    -halo [list {*}$::env(MACRO_HALO) {*}$::env(MACRO_HALO)]
+  add_pdn_connect -grid sram -layers {M4 M5}
+} else {
+  # QUAD GRID
+  # Rails run in the strips and channels, M6 straps cross each compute tile's M5 pins, and M7 straps
+  # over the whole quad meet the memory tile's M6 pins and the tiles' M6 straps. The chip's M8 grid feeds
+  # the M7 straps, which are the quad's pins. The M6 straps take 15% of the tracks over a tile, which
+  # leaves the rest to the memory buses. Each strap of M6, the tiles' or the memory tile's own, carries
+  # its share of a partition's current to the M7 straps, which sets their pitch.
+  set m6_pitch [expr {ceil((2 * 0.288 + 0.096 + 2 * 0.064) / 0.15 / 0.128) * 0.128}]
+  set m6_load 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set partition_power [dict get $::env(PARTITION_POWER) [$master getName]]
+    set current [expr {$partition_power * 1e-3 * $::env(PDN_MARGIN) / $supply}]
+    set straps [expr {floor($height / $m6_pitch)}]
+    set m6_load [expr {max($m6_load, $current / $straps / $width)}]
+  }
+  set pitch [strap_pitch $m6_load $m6 $via6 $allowed]
+  set m7_pitch [expr {floor($pitch / 0.128) * 0.128}]
+  utl::info FLW 23 [format "M6 pitch %.3f um, %.1f uA/um of M6 strap: M7 pitch %.3f um for %.1f mV" \
+    $m6_pitch [expr {$m6_load * 1e6}] $m7_pitch [expr {$allowed * 1e3}]]
+
+  define_pdn_grid -name core -voltage_domains CORE -pins M7
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset [expr {$m7_pitch / 2}]
+  add_pdn_connect -grid core -layers {M1 M2}
+
+  # pdngen's own cut pitch puts the V6 cuts closer than the deck allows.
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+
+  define_pdn_grid -name compute_tile -voltage_domains CORE -macro -cells compute_tile
+  add_pdn_stripe -grid compute_tile -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [expr {$m6_pitch / 2}]
+  add_pdn_connect -grid compute_tile -layers {M5 M6}
+  add_pdn_connect -grid compute_tile -layers {M6 M7} -cut_pitch 0.078
+
+  define_pdn_grid -name memory_tile -voltage_domains CORE -macro -cells memory_tile
+  add_pdn_connect -grid memory_tile -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+global_connect
+
+# SUPPLY CHECK
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  utl::error FLW 22 "$unconnected supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUTPUT_DB)
