@@ -30,7 +30,7 @@ func_sdc = constraints/$(1).func.sdc
 UTILIZATION := 0.46
 # Lockup latches, the scan_en tree and repair buffers, over the cells that the floorplan counts
 AREA_ALLOWANCE := 0.09
-PARTITION_HEIGHT := 98.0
+PARTITION_HEIGHT := 110.16
 CORE_MARGIN := 1.08
 MACRO_HALO := 1.08 0.54
 HOLD_ROOM := 3.0
