@@ -57,6 +57,7 @@ endef
 
 -include flow/stages.mk
 -include scripts/checks.mk
+include model/murphi/model.mk
 
 # SYNTHESIS
 .PRECIOUS: $(BUILD)/%/synth.stamp

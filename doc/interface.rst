@@ -440,7 +440,10 @@ Context load and switch
 
 A context load copies the context's 16 instructions from the code SRAM into the slots, one per cycle, and takes 16 cycles plus one for each configuration access to the code SRAM that meets it.
 During a load the tile issues nothing and the predicates are cleared.
-``CTX`` stops issue in its cycle, lets the instructions in flight complete, waits until every outstanding load has returned and every ``LDA`` or ``LDB`` data word is in its SRAM, discards load-return entries that are destined for registers, and then loads the new context.
+``CTX`` stops issue in its cycle and lets the instructions in flight complete.
+From then on the load-return queue drains in order: an entry destined for a register is discarded when it reaches the head, and an entry destined for A or B is written in a free SRAM cycle.
+The new context is loaded once every outstanding load has returned and the queue is empty.
+Waiting for the SRAM entries before discarding the register entries would deadlock when a register entry is ahead of an SRAM entry, since no slot pops during a switch.
 Registers, accumulators, counters and the link input queues are kept across a switch.
 A MAC burst in progress continues.
 
@@ -577,6 +580,8 @@ Tile 0's west link is held down by the quad.
 Inside the tile each link input has a 4-entry queue, and each link output has an output register, a credit counter and an 8-entry injection queue.
 A word at an input queue head is routed by the current context's entry for its input and tag.
 A word routed local waits for a slot that pops it.
+Through routes must not close a cycle of links.
+Words that go round such a cycle can fill every queue on it, and the links then stop for good.
 A word routed to an output competes for that output's register with the other inputs routed there and with the output's injection queue, round-robin, and moves when the output holds a credit.
 Each source's words leave in order; the order between sources is free (round-robin from north, south, east, west, injection after reset, moving past each winner).
 An injection entry is reserved when the sending instruction fires, filled in W (cycle 5), and can leave for the output register in cycle 6.
