@@ -79,3 +79,62 @@ The last column names the bench run (``+test=NAME``) or the model that covers th
      - serious
      - Bypass to R from X2, X3 and W.
      - ``hazards``
+
+Review of the changes after the first placement
+-----------------------------------------------
+
+The plan and the specification were reviewed again after the register file gained a third read port, the configuration bridge and the boundary-link gating were added, the context switch was reworded and the partitions were raised.
+The reviewer saw only the requirements, the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``ST`` with ``destination`` = 4: one reading reserves a north injection entry that W never fills, so the output stops behind it.
+     - serious
+     - For instructions that write no result the trigger and the pending rules take ``destination`` as 0.
+     - ``hazards``
+   * - The first access after a core reset could end with SLVERR where the specification promised OKAY, because the cycle in which the bridge decides was not given.
+     - serious
+     - The specification gives the decision cycle and derives the first access that acts from it.
+     - ``resets``
+   * - A code write whose select meets the start of a core reset is lost while the response says OKAY.
+     - minor
+     - Stated as a rule for software; the held low half is listed as cleared by the core reset.
+     - none needed
+   * - The held-word rule named the wrong cycle, so the word loaded just before a link went down could be read as held or as lost.
+     - serious
+     - The rule is given in cycles: the word shown in the first down cycle is lost, the word granted in that cycle is held and sent first.
+     - ``link_enable``
+   * - "The link is up in the second cycle after reset" cannot hold for a boundary link, whose enable the core reset clears.
+     - minor
+     - The sentence is limited to links inside the quad.
+     - ``resets``
+   * - The cycle in which the current context and its route table change during a switch was not given, nor when the predicates are cleared.
+     - serious
+     - Both change when the copy starts, after every instruction in flight has written; through routing goes on under the old table during the drain.
+     - ``ordering``
+   * - The plan still gave 98 um partitions and a 27 um M8 pitch that the new height is not a multiple of.
+     - serious
+     - The plan derives the 110.16 um height from the synthesized area and the aspect ratio, and the assumed M8 pitch is a quarter of the quad's height.
+     - placement 2
+   * - A load into A or B that returns during a burst could land before or after the burst reads that word.
+     - serious
+     - Software must not load into words that a running burst still reads; stated in the specification.
+     - none (a rule for software)
+   * - ``SETA`` followed at once by ``MACB``: the cycle in which the counter is written was not given.
+     - serious
+     - The counters are written at the end of R, so a ``MACB`` in the next cycle starts from the new value.
+     - ``ordering``
+   * - The plan's pipeline gave a first accumulation in cycle 4 against the specification's 6, and the size excess was given before placement only.
+     - minor
+     - The plan gives the MAC engine's own stages, the minimum burst of 114 beats and the excess as placed.
+     - ``workload``
+   * - "Two requests for one bank are served in successive cycles" fails with three requesters.
+     - minor
+     - Replaced by the round-robin rule and its six-cycle bound.
+     - ``banks``

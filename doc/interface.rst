@@ -58,6 +58,7 @@ During a core reset ``s_axis_tready``, ``m_axis_tvalid``, every ``*_tx_valid``, 
 During a configuration reset ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
 An AXI4-Lite access to a partition or to link control while the core domain is in reset completes with SLVERR and has no effect.
 The bridge decides this in the ``core_clk`` cycle before it would raise the select; once a select has gone out the access completes with OKAY.
+An access whose select meets the start of a core reset completes with OKAY but may be lost, so software does not access a partition while it asserts the core reset.
 After the configuration reset ends, ready outputs are high from edge c1, so an access offered then is taken on c3.
 After the core reset ends, an access whose handshake is on or after the first ``core_clk`` edge after ``core_rst_n`` rises completes with OKAY and acts.
 
@@ -224,7 +225,7 @@ Offsets are byte offsets inside the tile's 4 KiB window.
      - RW
      - context c route entries for inputs east and west
 
-Code writes: a write to a low half is held in a register and writes nothing.
+Code writes: a write to a low half is held in a register (cleared by the core reset) and writes nothing.
 A write to a high half writes the whole instruction, from that held low half and the written high half, into the code SRAM.
 Reads of either half read the SRAM.
 A configuration access to the code SRAM takes the SRAM in the cycle after its select, and wins over a context load, which repeats the read that it lost.
@@ -400,7 +401,8 @@ Opcodes
      - as ``NOP``
 
 ``LDA`` and ``LDB`` use ``b`` for the memory address and ``imm[7:0]`` for the SRAM word, so ``b_immediate`` must be 0 for them to be useful; with ``b_immediate`` = 1 the address is ``a + imm`` and the SRAM word is ``imm[7:0]``.
-Memory, MAC, ``CTX`` and ``HALT`` instructions write no register, predicate or output, whatever ``destination`` says.
+Memory, MAC, ``CTX`` and ``HALT`` instructions (opcodes 16 to 23, 25 and 26) write no register, predicate or output, whatever ``destination`` says.
+For them the trigger and the pending rules take ``destination`` as 0, so they reserve no injection entry and make no predicate pending, and the ``dest_index`` of ``ST`` is only a source.
 A result goes to the destination that ``destination`` names: a register, predicate ``dest_index[2:0]`` (bit 0 of the result), or an output with tag ``dest_index[1:0]``.
 ``ACCR`` of a row or column that the tile does not have returns 0.
 
@@ -444,6 +446,8 @@ During a load the tile issues nothing and the predicates are cleared.
 From then on the load-return queue drains in order: an entry destined for a register is discarded when it reaches the head, and an entry destined for A or B is written in a free SRAM cycle.
 The new context is loaded once every outstanding load has returned and the queue is empty.
 Waiting for the SRAM entries before discarding the register entries would deadlock when a register entry is ahead of an SRAM entry, since no slot pops during a switch.
+The current context, with its route table and STATUS bits 6:4, changes in the cycle in which the copy starts; through routing goes on under the old table during the drain.
+The predicates are cleared when the copy starts, after every instruction in flight has written.
 Registers, accumulators, counters and the link input queues are kept across a switch.
 A MAC burst in progress continues.
 
@@ -462,6 +466,8 @@ After the burst the sample counter is ``S + N`` and the coefficient counter ``K 
 A burst runs one beat per cycle, independent of instruction issue.
 The engine is busy from the cycle after ``MACB`` fires until the last beat's accumulation is written.
 The first accumulation is written 6 cycles after ``MACB`` fires and the engine is idle N + 6 cycles after it fires, so a burst of N beats followed at once by the next costs N + 6 cycles.
+``SETA`` and ``SETB`` write their counter at the end of their R stage, so a ``MACB`` that fires in the next cycle starts from the new value.
+A burst reads each SRAM word when it needs it, so a load into A or B that returns during a burst can land before or after the burst reads that word; software must not load into words that a running burst still reads.
 ``SETA`` and ``SETB`` write no result; ``NOP``, ``MOVH`` and unknown opcodes write their result (0 for ``NOP`` and unknown opcodes).
 
 Load returns destined for A or B are written in cycles in which the burst does not read that SRAM.
@@ -568,12 +574,14 @@ While the link is down at an end, its sender holds its credit count at zero, dri
 Once the link is up the receiver returns four credits, one per cycle, and then one for each word that leaves its queue.
 A word sent takes one credit when it enters the output register, and is in the receiver's queue at the end of the next cycle.
 Words on the wire and in the receiver's queue when a link goes down are lost, so software disables a link only when it is idle.
+Let cycle c be the first cycle in which the link is down at an end, whichever end took it down.
+A word loaded into the output register at the end of cycle c - 1 shows in cycle c and is lost.
+A word granted in cycle c (the credit count still holds credits in that cycle) is loaded at the end of cycle c, held with ``tx_valid`` low, not counted in ``LINK_COUNT``, and sent first once the link is up again and a credit has returned; a core reset of this end clears it.
 When the peer takes the link down, a word or credit that this end loaded into its output register in the cycle before still shows in the first down cycle; the peer ignores it because it sees the link down in that cycle too.
 When the link goes down by this quad's own reset or enable, no word, credit or ``link_up`` shows at the quad's pins from that cycle on.
-A word that entered the output register in the cycle the link went down is held there with ``tx_valid`` low and sent first once the link is up again and a credit has returned.
 Injection queues keep their words while the link is down, and through words wait at their input queue's head.
 In the cycle in which the link goes down, a slot may still pop the input queue head; the queue is emptied at the end of that cycle.
-The link is up first in the second cycle after the tile's reset ends; if cycle m is the first with both ends up, ``rx_credit`` is high in cycles m + 1 to m + 4.
+A link inside the quad is up first in the second cycle after the tiles' reset ends, and a boundary link once both ends are out of reset and enabled (``LINK_ENABLE`` is cleared by the core reset); if cycle m is the first with both ends up, ``rx_credit`` is high in cycles m + 1 to m + 4.
 A lone reset of one end needs no action at the other.
 Tile 0's west link is held down by the quad.
 
@@ -593,7 +601,8 @@ Memory tile
 The memory tile holds eight banks of 256 words of 64 bits, 2048 words in all.
 Word address a is in bank ``a[2:0]`` at row ``a[10:3]``.
 Each bank serves one access per cycle, granted round-robin among six requesters: the four tile ports, the stream writer and the stream reader.
-Two requests for one bank in one cycle are served in successive cycles; the order between requesters is free and the order within one requester is kept.
+Requests for one bank are served one per cycle; after each grant the requester next in order (tile ports 0 to 3, writer, reader) has the first priority, so a waiting request is granted within six cycles.
+The order between requesters is free and the order within one requester is kept.
 A read and a write of one word are never in one cycle; whichever is granted first is seen by the other.
 
 Tile ports

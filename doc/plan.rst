@@ -66,7 +66,8 @@ With the synthesis settings that the flow now uses (``ABC_AREA = 1``, hierarchic
      - 182,968
 
 Each column costs about 4,900 cells per tile.
-We set ``MAC_COLUMNS = 1``, the setting nearest 123,000, and the quad stays about 17% over the planned size.
+We set ``MAC_COLUMNS = 1``, the setting nearest 123,000.
+The quad stays about 17% over the planned size at synthesis, and about 22% (near 150,000 cells) as placed.
 The excess is in the compute tile's flops, about 6,200 of them against the plan's 24,000 cells in all.
 The 16 instruction slots hold 1,024 bits and their decode flops beside them, the router's four input queues and four injection queues hold 48 entries of 34 bits, and the route tables of eight contexts and the 8-entry load-return queue of 64-bit words are flops too.
 Each of these is part of the function that the plan asks for, so we neither pad nor cut to reach the planned count.
@@ -101,6 +102,11 @@ The tile contains the trigger unit with 16 instruction slots, the context loader
 Trigger select and the update that it causes are one cycle, so T is a loop through 16 parallel compares, a 16-way priority select and the predicate, queue and credit registers.
 It is the hardest path and was designed first.
 Static decode bits of each slot are kept in flops beside the slot, filled when the context loads.
+
+The MAC engine runs beside this pipeline.
+``MACB`` fires in T (cycle 0) and starts the engine in R; the first SRAM reads are in cycle 2, the beat's operands are registered in cycle 3, and the multiply, product sum and accumulate take cycles 4 to 6.
+The first accumulation is therefore written at the end of cycle 6, and a burst of N beats keeps the engine busy until N + 6 cycles after it fires.
+Back-to-back bursts then give ``mac_rate`` = 2N / (N + 6) for each tile, so the specification's limit of 1.9 needs bursts of at least 114 beats.
 
 Results are written only in W, so writes land in issue order.
 A register result is bypassed to R from the X2, X3 and W stage registers, and the register is pending for one cycle only, so a dependent instruction fires two cycles after its producer.
@@ -241,12 +247,17 @@ The memory hop to tile 3 is the tightest row and is timed flat after placement.
 Floorplan
 ---------
 
-The quad die is about 700 x 108 um.
-From west to east: a 10 um strip, the memory tile (about 180 um), tiles 0 to 3 (about 113 um each) with 10 um channels between partitions, and a 10 um strip at the east end.
-Partitions are 98.01 um tall (363 rows of 0.27 um), which leaves 5 um strips along the north and south edges for port buffers and link control.
+The first plan gave a die of about 700 x 108 um, with partitions 98 um tall, a memory tile of about 180 um and compute tiles of about 113 um.
+The compute tile synthesized to about 31,000 cells against the plan's 24,000 and needs about 150 um of width at 98 um of height.
+Widening the tiles alone would make the quad about 8 times as wide as it is tall, so we raised the partitions as well.
+
+Partitions are now 110.16 um tall (408 rows of 0.27 um), with 5 um strips along the north and south edges for port buffers and link monitors, so the quad is 120.16 um tall.
+From west to east: a 10 um strip, the memory tile (about 160 um), tiles 0 to 3 (about 137 um each) with 10 um channels between partitions, and a 10 um strip at the east end.
+That gives about 770 x 120 um, 6.4 times as wide as it is tall.
 Top cells sit only in strips and channels.
 
 Partition outlines follow from 46% utilization (cells, taps and macros over the core).
+The first estimate was:
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +275,8 @@ Partition outlines follow from 46% utilization (cells, taps and macros over the 
      - 8 x 702.2 = 5,618 um2
      - 2,496 um2
 
-The widths are set again from the synthesized area, holding the height.
+The floorplan stage sets the width from the synthesized area at the fixed height, with 9% allowed for lockup latches, the scan enable tree and repair buffers.
+Placement 2 gave cores of 15,100 um2 for the compute tile and 17,600 um2 for the memory tile (runs/place_2.rst).
 
 - Compute tile: data SRAMs at the east edge, A in the north half and B in the south half (R0 and MX), pins facing west to the MAC array, with the east link pins passing between them. The code SRAM stands on the south edge beside the trigger unit, pins toward it. The trigger unit, register file and router are central, each link queue sits at its own edge, and the memory port, configuration and scan pins are on the west edge.
 - Memory tile: banks in two rows of four along the north and south edges, each with a pin channel on its west side. Stream logic is at the west edge, tile ports at the east edge, arbiters and crossbar between the rows.
@@ -278,7 +290,7 @@ The compute tile has M1 and M2 rails with M5 straps, which are its supply pins.
 The memory tile adds M6 straps.
 The top has rails in the strips and channels, M6 straps over the compute tiles and M7 straps over the whole quad.
 
-We assume that the chip's M8 grid runs east to west at a pitch of 27 um, four straps per rail across the quad's height, and feeds the quad where it crosses our M7 straps.
+We assume that the chip's M8 grid runs east to west at a pitch of 30.04 um, a quarter of the quad's height, so that every quad in the column sees the straps at the same offsets, and that it feeds the quad where it crosses our M7 straps.
 
 The static drop limit of 3% per rail is split as 1.0% inside each partition and 2.0% in the top, because the drops of the levels add.
 Macros count 3 mW for each 256 x 64 and 2 mW for each 128 x 64.
