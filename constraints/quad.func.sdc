@@ -23,6 +23,22 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# SCAN PORTS
+# With scan_en held 0 no scan flop selects its scan input, so the chains carry no functional data. The
+# partitions' views keep their scan arcs for the shift mode, which would time the scan ports at core_clk
+# here; the shift mode times them against scan_clk.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  # The flow drops only the setup checks, since the shift paths need their hold repair
+  set_false_path -setup -from [get_ports scan_in]
+  # Setup only, as above
+  set_false_path -setup -to [get_ports scan_out]
+} else {
+  # No functional data enters the chains while scan_en is held 0
+  set_false_path -from [get_ports scan_in]
+  # No functional data leaves the chains while scan_en is held 0
+  set_false_path -to [get_ports scan_out]
+}
+
 # ELECTRICAL
 set_max_transition 250 [current_design]
 set_max_fanout 32 [current_design]

@@ -50,7 +50,8 @@
       "rtl/axi_lite_slave.sv",
       "rtl/quad_config.sv",
       "rtl/cfg_bridge.sv",
-      "rtl/link_control.sv",
+      "rtl/cfg_stage.sv",
+      "rtl/link_monitor.sv",
       "rtl/quad.sv",
       "model/fakeram7_128x64.sv",
       "model/quad_model_pkg.sv",

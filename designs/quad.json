@@ -32,7 +32,8 @@
     "rtl/axi_lite_slave.sv",
     "rtl/quad_config.sv",
     "rtl/cfg_bridge.sv",
-    "rtl/link_control.sv",
+    "rtl/cfg_stage.sv",
+    "rtl/link_monitor.sv",
     "rtl/quad.sv"
   ],
   "inc": [],

@@ -60,7 +60,8 @@ An AXI4-Lite access to a partition or to link control while the core domain is i
 The bridge decides this in the ``core_clk`` cycle before it would raise the select; once a select has gone out the access completes with OKAY.
 An access whose select meets the start of a core reset completes with OKAY but may be lost, so software does not access a partition while it asserts the core reset.
 After the configuration reset ends, ready outputs are high from edge c1, so an access offered then is taken on c3.
-After the core reset ends, an access whose handshake is on or after the first ``core_clk`` edge after ``core_rst_n`` rises completes with OKAY and acts.
+The bridge decides on SLVERR two ``core_clk`` cycles after the edge H that takes the last handshake.
+The core reset synchronizer releases its output on the second ``core_clk`` edge after ``core_rst_n`` rises, so an access whose last handshake is on or after the first ``core_clk`` edge after ``core_rst_n`` rises completes with OKAY and acts.
 
 AXI4-Lite slave
 ---------------
@@ -69,7 +70,7 @@ The slave is on ``cfg_clk``, with 32-bit data and a 16-bit byte address.
 Inputs are sampled and outputs change on rising ``cfg_clk`` edges only.
 It takes one access at a time, in the order write then read when both are offered in the same cycle.
 A new handshake can be taken while a response is pending, and its access starts after that response's handshake.
-Counted from the ``cfg_clk`` edge H that takes the last handshake of an access (address and data for a write), the response is valid from edge H + 1 for a quad register, DECERR and a strobe SLVERR, and from edge H + 4 for a partition or link control, also when that access ends with SLVERR because the core domain is in reset.
+Counted from the ``cfg_clk`` edge H that takes the last handshake of an access (address and data for a write), the response is valid from edge H + 1 for a quad register, DECERR and a strobe SLVERR, and from edge H + 6 for a partition or link control, also when that access ends with SLVERR because the core domain is in reset.
 Among errors DECERR comes first, then the strobe SLVERR, then the core-reset SLVERR, and read data is zero with any error.
 A write needs both its address and its data handshakes, in either order or together.
 ``s_axil_wstrb`` must be all ones; a write with any other strobe completes with SLVERR and changes nothing.
@@ -135,6 +136,7 @@ Quad registers
 
 Boundary link k is the north link of tile k for k = 0 to 3, the south link of tile k - 4 for k = 4 to 7, and the east link of tile 3 for k = 8.
 ``LINK_ENABLE``, ``LINK_UP`` and ``LINK_COUNT`` are in the core domain and follow the SLVERR rule above.
+A ``LINK_ENABLE`` write takes effect on the links of tiles 0 and 1 one ``core_clk`` cycle before those of tiles 2 and 3 and the east link; each link still goes down at both ends in the same cycle.
 
 Configuration bus inside the quad
 ---------------------------------
@@ -169,6 +171,9 @@ A partition registers the access on the edge that ends its ``cfg_select`` cycle 
 For a read, ``cfg_rdata`` carries the data in cycle 3 exactly and is zero in every other cycle, so the returns of all partitions can be ORed.
 The bridge captures the OR at the end of cycle 3.
 The bridge raises at most one select in any two ``core_clk`` cycles, and a partition needs no more.
+The bus crosses the strip through two register stages, in the channel between tiles 0 and 1 and in the channel between tiles 2 and 3.
+The memory tile sees the bridge's select directly, tiles 0 and 1 and the link monitors beside them one cycle later, tiles 2 and 3 and theirs two cycles later, and the read data returns through the same stages.
+The bridge answers every core-domain access after the farthest target's round trip, so the response latency is the same for all of them.
 A write takes effect at the end of cycle 1.
 A partition does not see the configuration reset.
 

@@ -19,6 +19,7 @@ The bench surrounds the quad with the parts of the chip that it meets:
 Each neighbor model follows the link protocol as a real neighbor quad would.
 It drives a registered ``link_up``, grants four credits once the link is up, one per cycle, and then one credit for each entry freed in its four-entry queue.
 Its sender holds its credit count at zero while the link is down, and a word caught by the link going down is held and sent first later.
+A run can take its ``link_up`` low for a chosen number of cycles, which takes the link down from the far end.
 Receive stalls and send gaps are drawn from a seeded generator, so a run repeats exactly for a given ``+seed``.
 
 The reference model is a SystemVerilog package with three parts.
@@ -42,7 +43,7 @@ Each run is one ``+test`` value, about 10 ms to 1 s of simulation on the RTL and
 
    * - Run
      - What it checks
-     - Design review case covered
+     - Design review case or model counterexample covered
      - Cycles
    * - ``workload``
      - Samples and coefficients are streamed into the memory tile and loaded into each tile's SRAM A and B with ``LDA`` and ``LDB`` (322 loads per tile, with code written ahead of the tile in rounds). The compute phase runs as its own context from ``run`` to ``HALT`` on all four tiles at once: three bursts of 320 beats, each sliding the samples by two pairs, with four ``ACCR`` results stored by ``ST`` while the next burst runs. Results are streamed out and compared with the model, ``MAC_BEATS`` must be 960, and the run prints ``FIGURE mac_rate`` (2 x ``MAC_BEATS`` / ``CYCLES``, four tiles averaged) and fails below 1.9.
@@ -73,19 +74,26 @@ Each run is one ``+test`` value, about 10 ms to 1 s of simulation on the RTL and
      - register and predicate hazards, and the bypass from X2 and X3
      - 10,300
    * - ``ordering``
-     - Tile 0 stores, loads the word back and only then signals tile 1, which must load the new value, while tiles 2 and 3 and both stream engines load from the same bank. A MAC burst right after ``LDA`` and ``LDB`` reads the new data, twice, with the memory rewritten between the passes under the reader's contention. An ``ACCR`` result leaves exactly N + 7 cycles after a send fired one cycle before an N-beat ``MACZ``. A context switch with three loads and an ``LDA`` outstanding: the next context's first load-return pop is its own load, and the ``LDA`` data is in SRAM A.
-     - store before signal, MAC burst before its loads, and a context switch with loads outstanding
-     - 11,900
+     - Tile 0 stores, loads the word back and only then signals tile 1, which must load the new value, while tiles 2 and 3 and both stream engines load from the same bank. A MAC burst right after ``LDA`` and ``LDB`` reads the new data, twice, with the memory rewritten between the passes under the reader's contention. An ``ACCR`` result leaves exactly N + 7 cycles after a send fired one cycle before an N-beat ``MACZ``. A context switch with three loads and an ``LDA`` outstanding: the next context's first load-return pop is its own load, and the ``LDA`` data is in SRAM A. Last, ``switch_drain``: every tile fires ``LD``, then ``LDA``, then ``CTX`` after 0 to 7 more cycles, and no slot pops the ``LD`` data, so from a gap of four the register entry is at the queue head when ``CTX`` fires with the ``LDA`` entry behind it. The switch must finish, the next context's first pop must be its own load, and a 2-beat ``MACZ`` on the ``LDA`` word must give the model's sums. This runs once with each tile on banks of its own and no stream engine, and once with all four tiles on two shared banks while the reader reads the whole memory.
+     - store before signal, MAC burst before its loads, and a context switch with loads outstanding; model counterexample ``pipeline-late-drain``
+     - 21,100
    * - ``link_enable``
-     - One boundary link disabled with no reset while its neighbor holds four credits, then enabled again with both neighbors stalled: exactly four words may arrive each way. The same link disabled under traffic, where only the words in the tile's own input queue may be lost. A lone core reset in mid-traffic with the neighbors running, ``LINK_ENABLE`` written in the first access after the release, and the first word sent two cycles after each link is up. After each of two more core resets, tiles 0 and 1 get a word address on their north links in the same cycle, so that tile 0's store and tile 1's load meet at bank 6 as its first access since the reset. Tile port 0 must win, and tile 1 must load the new value. Tile 0 uses the bank last before the second reset.
-     - credit restart after a lone reset, and an enable without a reset
-     - 7,100
+     - One boundary link disabled with no reset while its neighbor holds four credits, then enabled again with both neighbors stalled: exactly four words may arrive each way. The same link disabled under traffic, where only the words in the tile's own input queue may be lost. A lone core reset in mid-traffic with the neighbors running, ``LINK_ENABLE`` written in the first access after the release, and the first word sent two cycles after each link is up. After each of two more core resets, tiles 0 and 1 get a word address on their north links in the same cycle, so that tile 0's store and tile 1's load meet at bank 6 as its first access since the reset. Tile port 0 must win, and tile 1 must load the new value. Tile 0 uses the bank last before the second reset. Last, ``link_down_forward``: tile 0 routes its north input east and tile 1 routes its west input north, beside tile 1's own relay from its south input, all at full rate, so tile 1 holds a north credit and a through word waits at its west input in nearly every cycle. Link 1 goes down twelve times, eight by its neighbor (1 to 8 cycles, at offsets 0 to 7 against the traffic) and four by ``LINK_ENABLE``. No word may show while the link is down, except the word on the wire in the first cycle of a down by the neighbor. Each source's words must arrive in order and once, and the only word that may be lost is that wire word, or by ``LINK_ENABLE`` the next word due at the down, which the pins never show. So a word caught in the output register by the down must still arrive, in its place among its source's words.
+     - credit restart after a lone reset, and an enable without a reset; model counterexample ``link-send-down``
+     - 10,300
    * - ``cfg_once``
      - The stream writer started with a beat already waiting on ``s_axis``: the block lands at its base and ``WRITE_STATUS`` counts 8. One reader start sends its count once. Three beats with stride 0 leave the last one in memory.
      - one configuration write acting twice
      - 600
 
-Two of the twelve runs allowed by the sign-off are kept for the counterexamples of the protocol models.
+The protocol models found six counterexamples, and we test the two that the base revision can meet with a legal configuration:
+
+* ``pipeline-late-drain`` is the ``switch_drain`` case of the ``ordering`` run.
+* ``link-send-down`` is the ``link_down_forward`` case of the ``link_enable`` run.
+* ``ring`` and ``ring-all`` need through routes that close a cycle of links. The specification forbids such routes, so no run sets one up.
+* ``link-local-eco-b`` and ``ring-all-eco-b`` belong to the ECO B revision and are not tested here.
+
+Both cases extend existing runs, so two of the twelve runs that the sign-off allows are still free.
 
 Checks on every run
 -------------------
@@ -102,7 +110,7 @@ These hold in every run, so a protocol error anywhere fails the run in which it 
    * - AXI4-Stream
      - ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` are held until ``m_axis_tready``, and ``tlast`` comes on the last beat of a block only.
    * - links, toward the bench
-     - There is no ``tx_valid`` and no ``rx_credit`` while the link is down, no word without a credit, never more than four words in the neighbor's queue and never more than four credits held by the neighbor. ``rx_credit`` is high in cycles m + 1 to m + 4, where m is the first cycle with both ends up.
+     - There is no ``tx_valid`` and no ``rx_credit`` while the link is down (except in the first cycle of a down by the neighbor, which it ignores), no word without a credit, never more than four words in the neighbor's queue and never more than four credits held by the neighbor. ``rx_credit`` is high in cycles m + 1 to m + 4, where m is the first cycle with both ends up.
    * - resets
      - The outputs listed for each reset are low throughout it, from six cycles after the pin falls.
 
@@ -113,7 +121,7 @@ Where the specification leaves a choice, the bench takes the plainest reading an
 
 * "Valid from edge H + n" and "high from edge c1" are read as the output changing on that edge, so the master first samples it on the next one. The rule after a configuration reset (ready from c1, taken on c3) fixes this reading.
 * The H + 1 latency for "an error response" is applied to every error, including SLVERR for a core-domain access during a core reset.
-* ``tx_valid`` and ``rx_credit`` are low in every cycle in which the link is down at that end, including the first one.
+* ``tx_valid`` and ``rx_credit`` are low in every cycle in which the link is down at that end, including the first one when this quad's reset or enable takes the link down. When the neighbor takes it down, a word or credit loaded in the cycle before may still show in the first down cycle, and the neighbor model ignores it.
 * ``STATUS`` bits 27:24 hold north in bit 24, then south, east and west, in the order of the list and of the port indices in ``quad_pkg``.
 * ``CYCLES`` counts the cycle in which ``HALT`` fires and no later one, so a run of one ``HALT`` counts 1.
 * Registers, counters and accumulators are kept from one ``run`` to the next, and only the core reset clears them.
@@ -121,11 +129,12 @@ Where the specification leaves a choice, the bench takes the plainest reading an
 Results
 -------
 
-With the RTL as it stands, all ten runs pass in about 3.5 s of simulation together (``rtl_simulation_s`` from the sign-off's bench check).
+With the RTL as it stands, all ten runs pass, the ``switch_drain`` and ``link_down_forward`` cases included, in about 3.5 s of simulation together (``rtl_simulation_s`` from the sign-off's bench check).
+In ``link_down_forward`` each of the twelve downs lost exactly one word, the one on the wire, and in all eight downs by the neighbor that word showed at the pins in the first down cycle.
 The figure is ``mac_rate`` 1.926 against the limit of 1.9 (``CYCLES`` 997 for 960 beats on every tile).
 In the ``banks`` run the reader's last beat leaves 47 cycles inside its bound at every bank.
 
-The mutation check of each level gives these figures.
+The mutation check of each level gives these figures. We repeated the quad level with the ``switch_drain`` and ``link_down_forward`` cases in place, and its figures did not change.
 
 .. list-table::
    :header-rows: 1

@@ -15,11 +15,11 @@ module address_generator (
   output logic        final_beat    // the current beat is the block's last
 );
 
-  logic [11:0] beats_next;
   logic        step_clock;
 
-  assign beats_next = beats + 12'd1;
-  assign final_beat = beats_next == count;
+  // The final-beat flag is registered with the count, because tvalid and the
+  // grants reach it and the count compare would otherwise sit behind them. It
+  // is read only while a block runs, when the count is held.
 
   // STEP
   clock_gate u_clock_gate (
@@ -33,8 +33,10 @@ module address_generator (
     address <= start ? base : address + stride;
     if (!reset_n || start) begin
       beats <= '0;
+      final_beat <= count == 12'd1;
     end else begin
-      beats <= beats_next;
+      beats <= beats + 12'd1;
+      final_beat <= beats + 12'd2 == count;
     end
   end
 

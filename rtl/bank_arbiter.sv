@@ -10,12 +10,23 @@ module bank_arbiter #(
 
   logic [REQUESTERS-1:0] after_last;   // requesters numbered above the last grant
   logic [REQUESTERS-1:0] masked;
-  logic [REQUESTERS-1:0] candidates;
+  logic [REQUESTERS-1:0] masked_first;
+  logic [REQUESTERS-1:0] request_first;
 
   // PICK
+  // The first masked request and the first request are found side by side and
+  // chosen between at the end, so that the grant is a few gates from the
+  // request flops.
   assign masked = request & after_last;
-  assign candidates = (masked != '0) ? masked : request;
-  assign grant = candidates & ~(candidates - REQUESTERS'(1));
+
+  always_comb begin
+    for (int i = 0; i < REQUESTERS; i++) begin
+      masked_first[i] = masked[i] && (masked & ((REQUESTERS'(1) << i) - REQUESTERS'(1))) == '0;
+      request_first[i] = request[i] && (request & ((REQUESTERS'(1) << i) - REQUESTERS'(1))) == '0;
+    end
+  end
+
+  assign grant = (masked != '0) ? masked_first : request_first;
 
   // PRIORITY
   always_ff @(posedge clock) begin

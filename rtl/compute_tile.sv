@@ -82,10 +82,7 @@ module compute_tile
   localparam logic [4:0] OP_ST   = 5'd19;
   localparam logic [4:0] OP_SETA = 5'd20;
   localparam logic [4:0] OP_SETB = 5'd21;
-  localparam logic [4:0] OP_MACB = 5'd22;
   localparam logic [4:0] OP_MACZ = 5'd23;
-  localparam logic [4:0] OP_CTX  = 5'd25;
-  localparam logic [4:0] OP_HALT = 5'd26;
 
   localparam logic [2:0] DEST_NONE      = 3'd0;
   localparam logic [2:0] DEST_REGISTER  = 3'd1;
@@ -120,20 +117,19 @@ module compute_tile
   logic [3:0]       slot_index;
   logic [63:0]      slot_instruction;
 
-  logic [3:0]       local_valid;
-  logic [3:0][1:0]  local_tag;
+  logic [3:0][3:0]  head_tag_hot;
   logic [3:0][31:0] local_data;
   logic [3:0]       local_pop;
-  logic [3:0]       inject_free;
-  logic [3:0]       inject_reserve;
+  logic [3:0]       inject_pop;
   logic [3:0]       inject_write;
   logic [1:0]       inject_tag;
   logic [31:0]      inject_data;
 
   logic             issue_enable;
   logic             credit_take;
-  logic             return_take;
   logic             return_pop;
+  logic             return_grow;
+  logic             return_shrink;
   logic             request_credit_held;
   logic             return_full;
   logic             return_head_ready;
@@ -162,6 +158,7 @@ module compute_tile
   // CONFIGURATION AND CONTROL
   logic r_ctx;
   logic r_halt;
+  logic r_mac;
   logic pipeline_empty;
 
   tile_config u_config (
@@ -224,26 +221,29 @@ module compute_tile
     .slot_instruction(slot_instruction),
     .predicate_clear(copying),
     .issue_enable(issue_enable),
-    .local_valid(local_valid),
-    .local_tag(local_tag),
+    .head_tag_hot(head_tag_hot),
+    .route_table(route_table),
     .local_data(local_data),
-    .inject_free(inject_free),
+    .inject_pop(inject_pop),
     .request_credit_held(request_credit_held),
     .return_full(return_full),
     .return_head_ready(return_head_ready),
     .return_head_data(return_head_data),
     .mac_busy(mac_busy),
-    .sram_loads_pending(sram_loads_pending || r_sram_load),
+    .sram_loads_pending(sram_loads_pending),
     .w_predicate_write(w_valid && (w_destination == DEST_PREDICATE)),
     .w_predicate_index(w_dest_index[2:0]),
     .w_predicate_value(w_result[0]),
     .local_pop(local_pop),
-    .inject_reserve(inject_reserve),
     .credit_take(credit_take),
-    .return_take(return_take),
     .return_pop(return_pop),
+    .return_grow(return_grow),
+    .return_shrink(return_shrink),
     .predicates(predicates),
     .r_valid(r_valid),
+    .r_mac(r_mac),
+    .r_ctx(r_ctx),
+    .r_halt(r_halt),
     .r_opcode(r_opcode),
     .r_destination(r_destination),
     .r_dest_index(r_dest_index),
@@ -267,7 +267,6 @@ module compute_tile
   logic        r_store;
   logic        r_memory;
   logic        r_load;
-  logic        r_mac;
   logic        r_writes;
 
   assign immediate_value = {{19{r_immediate[12]}}, r_immediate};
@@ -278,9 +277,6 @@ module compute_tile
   assign r_memory = r_valid && (r_opcode >= OP_LD) && (r_opcode <= OP_ST);
   assign r_load = r_valid && (r_opcode >= OP_LD) && (r_opcode <= OP_LDB);
   assign r_sram_load = r_valid && ((r_opcode == OP_LDA) || (r_opcode == OP_LDB));
-  assign r_mac = r_valid && ((r_opcode == OP_MACB) || (r_opcode == OP_MACZ));
-  assign r_ctx = r_valid && (r_opcode == OP_CTX);
-  assign r_halt = r_valid && (r_opcode == OP_HALT);
   assign r_writes = r_valid && (r_destination != DEST_NONE);
 
   // A store adds the immediate to a, whatever b_immediate says, and
@@ -450,8 +446,9 @@ module compute_tile
     .reset_n(reset_n),
     .scan_en(scan_en),
     .credit_take(credit_take),
-    .return_take(return_take),
     .return_pop(return_pop),
+    .return_grow(return_grow),
+    .return_shrink(return_shrink),
     .request_credit_held(request_credit_held),
     .return_full(return_full),
     .request_valid(r_memory),
@@ -568,12 +565,10 @@ module compute_tile
     .west_link_up(west_link_up),
     .west_peer_up(west_peer_up),
     .route_table(route_table),
-    .local_valid(local_valid),
-    .local_tag(local_tag),
+    .head_tag_hot(head_tag_hot),
     .local_data(local_data),
     .local_pop(local_pop),
-    .inject_free(inject_free),
-    .inject_reserve(inject_reserve),
+    .inject_pop(inject_pop),
     .inject_write(inject_write),
     .inject_tag(inject_tag),
     .inject_data(inject_data),

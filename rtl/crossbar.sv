@@ -1,12 +1,12 @@
-// Request routing to the banks by address bits 2:0, bank arbitration and read data return.
+// Request routing to the banks by one-hot bank requests, bank arbitration and read data return.
 module crossbar (
   input  logic             clock,
   input  logic             reset_n,
 
   // REQUEST CHANNELS
-  input  logic [7:0]       channel_valid,     // tiles 0 to 3, writer low, writer high, reader low, reader high
+  input  logic [7:0][7:0]  channel_bank,      // tiles 0 to 3, writer low, writer high, reader low, reader high
   input  logic [7:0]       channel_write,
-  input  logic [7:0][10:0] channel_address,
+  input  logic [7:0][7:0]  channel_row,
   input  logic [5:0][63:0] channel_wdata,     // tiles 0 to 3, writer low, writer high
   output logic [7:0]       channel_granted,
   output logic [5:0][63:0] channel_rdata,     // tiles 0 to 3, reader low, reader high
@@ -20,7 +20,6 @@ module crossbar (
 );
 
   localparam int CHANNELS = 8;
-  localparam int WRITE_CHANNELS = 6;
   localparam int READ_CHANNELS = 6;
   localparam int REQUESTERS = 6;
   localparam int BANKS = 8;
@@ -30,27 +29,12 @@ module crossbar (
   logic [BANKS-1:0][REQUESTERS-1:0] bank_grant;
   logic [BANKS-1:0][CHANNELS-1:0]   bank_select;
   logic [CHANNELS-1:0][BANKS-1:0]   channel_select;
-  logic [7:0][CHANNELS-1:0]         row_bits;        // row bit i of every channel
-  logic [63:0][WRITE_CHANNELS-1:0]  wdata_bits;      // data bit j of every writing channel
-  logic [READ_CHANNELS-1:0][10:0]   read_address;
-
-  // CHANNELS BY BIT
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_row_bits
-    for (genvar i = 0; i < 8; i++) begin : g_bit
-      assign row_bits[i][c] = channel_address[c][3 + i];
-    end
-  end
-
-  for (genvar c = 0; c < WRITE_CHANNELS; c++) begin : g_wdata_bits
-    for (genvar j = 0; j < 64; j++) begin : g_bit
-      assign wdata_bits[j][c] = channel_wdata[c][j];
-    end
-  end
+  logic [READ_CHANNELS-1:0][7:0]    read_request;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     // REQUESTS
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      assign bank_hit[b][c] = channel_valid[c] && channel_address[c][2:0] == 3'(b);
+      assign bank_hit[b][c] = channel_bank[c][b];
     end
 
     // Both words of a stream beat share their engine's requester, since they never
@@ -69,18 +53,50 @@ module crossbar (
 
     assign bank_select[b] = bank_hit[b] & {{2{bank_grant[b][5]}}, {2{bank_grant[b][4]}}, bank_grant[b][3:0]};
 
+    // REQUESTER WORDS
+    // A tile port's grant implies its hit, and each stream engine's word for
+    // this bank is chosen by its hits alone, so the grants steer the bank
+    // inputs directly and the word choice stays off the arbitration path.
+    logic [REQUESTERS-1:0][7:0]  requester_row;
+    logic [REQUESTERS-1:0]       requester_write;
+    logic [REQUESTERS-2:0][63:0] requester_wdata;
+
+    for (genvar r = 0; r < 4; r++) begin : g_tile
+      assign requester_row[r] = channel_row[r];
+      assign requester_write[r] = channel_write[r];
+      assign requester_wdata[r] = channel_wdata[r];
+    end
+
+    assign requester_row[4] = bank_hit[b][4] ? channel_row[4] : channel_row[5];
+    assign requester_row[5] = bank_hit[b][6] ? channel_row[6] : channel_row[7];
+    assign requester_write[4] = bank_hit[b][4] ? channel_write[4] : channel_write[5];
+    assign requester_write[5] = bank_hit[b][6] ? channel_write[6] : channel_write[7];
+    assign requester_wdata[4] = bank_hit[b][4] ? channel_wdata[4] : channel_wdata[5];
+
     // BANK INPUTS
     // A bank with any request grants one, so its enable needs no arbitration.
+    // The reader never writes, so it has no write data.
+    logic [REQUESTERS-1:0] grant;
+    logic [7:0]            row;
+    logic [63:0]           wdata;
+
+    assign grant = bank_grant[b];
+
+    always_comb begin
+      row = 8'd0;
+      wdata = 64'd0;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        row = row | ({8{grant[r]}} & requester_row[r]);
+      end
+      for (int r = 0; r < REQUESTERS - 1; r++) begin
+        wdata = wdata | ({64{grant[r]}} & requester_wdata[r]);
+      end
+    end
+
     assign bank_enable[b] = bank_request[b] != '0;
-    assign bank_write[b] = (bank_select[b] & channel_write) != '0;
-
-    for (genvar i = 0; i < 8; i++) begin : g_row
-      assign bank_row[b][i] = (bank_select[b] & row_bits[i]) != '0;
-    end
-
-    for (genvar j = 0; j < 64; j++) begin : g_wdata
-      assign bank_wdata[b][j] = (bank_select[b][WRITE_CHANNELS-1:0] & wdata_bits[j]) != '0;
-    end
+    assign bank_write[b] = (grant & requester_write) != '0;
+    assign bank_row[b] = row;
+    assign bank_wdata[b] = wdata;
   end
 
   // GRANTS BACK
@@ -92,18 +108,26 @@ module crossbar (
   end
 
   // READ RETURN
-  // The bank of every read channel is taken each cycle; it selects the data in
-  // the next cycle, when a granted read leaves its bank.
-  assign read_address = {channel_address[7], channel_address[6], channel_address[3], channel_address[2], channel_address[1], channel_address[0]};
+  // The bank request of every read channel is taken each cycle; it selects the
+  // data in the next cycle, when a granted read leaves its bank.
+  assign read_request = {channel_bank[7], channel_bank[6], channel_bank[3], channel_bank[2], channel_bank[1], channel_bank[0]};
 
   for (genvar r = 0; r < READ_CHANNELS; r++) begin : g_read
-    logic [2:0] read_bank;
+    logic [7:0]  read_bank;
+    logic [63:0] read_value;
 
     always_ff @(posedge clock) begin
-      read_bank <= read_address[r][2:0];
+      read_bank <= read_request[r];
     end
 
-    assign channel_rdata[r] = bank_rdata[read_bank];
+    always_comb begin
+      read_value = 64'd0;
+      for (int b = 0; b < BANKS; b++) begin
+        read_value = read_value | ({64{read_bank[b]}} & bank_rdata[b]);
+      end
+    end
+
+    assign channel_rdata[r] = read_value;
   end
 
 endmodule

@@ -30,9 +30,23 @@ module data_memory
 );
 
   // COUNTERS
+  // The set value and the burst length come late from the address adder, so
+  // they are registered as they arrive and take effect through a select in the
+  // next cycle, where the counter commits them.
+  logic [9:0] set_held;                // value of a set in the last cycle
+  logic [9:0] length_held;             // length of a burst started in the last cycle
+  logic       sample_set;
+  logic       coefficient_set;
+  logic       burst_started;
+  logic       set_clock;
+  logic       length_clock;
+  logic [8:0] sample_kept;
+  logic [9:0] coefficient_kept;
+  logic [9:0] remaining_kept;
   logic [8:0] sample_counter;
   logic [9:0] coefficient_counter;
   logic [9:0] burst_remaining;
+  logic       fetch_continues;         // a running burst has beats left
   logic       burst_first;
   logic       burst_overwrites;
   logic [7:0] coefficient_last_word;   // B word most recently read
@@ -41,7 +55,35 @@ module data_memory
   logic       read_a;
   logic       read_b;
 
-  assign fetch = burst_remaining != 10'd0;
+  clock_gate u_set_gate (
+    .clock(clock),
+    .enable(set_sample || set_coefficient),
+    .test_enable(scan_en),
+    .gated_clock(set_clock)
+  );
+
+  clock_gate u_length_gate (
+    .clock(clock),
+    .enable(burst_start),
+    .test_enable(scan_en),
+    .gated_clock(length_clock)
+  );
+
+  always_ff @(posedge set_clock) begin
+    set_held <= set_value;
+  end
+
+  always_ff @(posedge length_clock) begin
+    length_held <= burst_length;
+  end
+
+  assign sample_counter = sample_set ? set_held[8:0] : sample_kept;
+  assign coefficient_counter = coefficient_set ? set_held : coefficient_kept;
+  assign burst_remaining = burst_started ? length_held : remaining_kept;
+
+  // The engine's busy flag reaches the trigger, so fetch comes from flops
+  // except in the cycle after a start, where the length decides.
+  assign fetch = burst_started ? (length_held != 10'd0) : fetch_continues;
   assign coefficient_end = coefficient_counter + 10'(MAC_COLUMNS - 1);
 
   // FETCH
@@ -53,66 +95,127 @@ module data_memory
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      sample_counter <= 9'd0;
-      coefficient_counter <= 10'd0;
-      burst_remaining <= 10'd0;
+      sample_set <= 1'b0;
+      coefficient_set <= 1'b0;
+      burst_started <= 1'b0;
+      sample_kept <= 9'd0;
+      coefficient_kept <= 10'd0;
+      remaining_kept <= 10'd0;
+      fetch_continues <= 1'b0;
       burst_first <= 1'b0;
       burst_overwrites <= 1'b0;
       coefficient_last_word <= 8'd0;
     end else begin
-      if (set_sample) begin
-        sample_counter <= set_value[8:0];
-      end else if (fetch) begin
-        sample_counter <= sample_counter + 9'd1;
-      end
-
-      if (set_coefficient) begin
-        coefficient_counter <= set_value;
-      end else if (fetch) begin
-        coefficient_counter <= coefficient_counter + 10'(MAC_COLUMNS);
-      end
+      sample_set <= set_sample;
+      coefficient_set <= set_coefficient;
+      burst_started <= burst_start;
+      sample_kept <= fetch ? sample_counter + 9'd1 : sample_counter;
+      coefficient_kept <= fetch ? coefficient_counter + 10'(MAC_COLUMNS) : coefficient_counter;
+      remaining_kept <= fetch ? burst_remaining - 10'd1 : burst_remaining;
+      fetch_continues <= !burst_start && fetch && (burst_remaining != 10'd1);
 
       if (burst_start) begin
-        burst_remaining <= burst_length;
         burst_first <= 1'b1;
         burst_overwrites <= burst_overwrite;
         coefficient_last_word <= coefficient_counter[9:2];
       end else if (fetch) begin
-        burst_remaining <= burst_remaining - 10'd1;
         burst_first <= 1'b0;
         coefficient_last_word <= coefficient_end[9:2];
       end
     end
   end
 
+  // LOAD RETURN WRITES
+  // A load return is taken in a cycle in which the burst leaves its SRAM
+  // free, as before, but the word is parked in a register and written in the
+  // SRAM's next free cycle, so that the queue head reaches flops here and not
+  // the SRAM pins. A burst read of the parked word takes the parked data.
+  // The park has no reset: a word parked when a reset comes is still written
+  // once the burst has stopped, because the SRAMs keep their contents.
+  logic        take_a;
+  logic        take_b;
+  logic        parked_a;
+  logic        parked_b;
+  logic [7:0]  parked_word_a;
+  logic [7:0]  parked_word_b;
+  logic [63:0] parked_data_a;
+  logic [63:0] parked_data_b;
+  logic        park_clock_a;
+  logic        park_clock_b;
+  logic [7:0]  sample_address;
+  logic [7:0]  coefficient_address;
+
+  assign take_a = return_head_sram && !return_head_to_b && !read_a;
+  assign take_b = return_head_sram && return_head_to_b && !read_b;
+  assign return_sram_written = take_a || take_b;
+
+  assign sample_address = sample_counter[8:1];
+  assign coefficient_address = burst_start ? coefficient_counter[9:2] : coefficient_end[9:2];
+
+  clock_gate u_park_gate_a (
+    .clock(clock),
+    .enable(take_a),
+    .test_enable(scan_en),
+    .gated_clock(park_clock_a)
+  );
+
+  clock_gate u_park_gate_b (
+    .clock(clock),
+    .enable(take_b),
+    .test_enable(scan_en),
+    .gated_clock(park_clock_b)
+  );
+
+  always_ff @(posedge park_clock_a) begin
+    parked_word_a <= return_head_word;
+    parked_data_a <= return_head_data;
+  end
+
+  always_ff @(posedge park_clock_b) begin
+    parked_word_b <= return_head_word;
+    parked_data_b <= return_head_data;
+  end
+
+  always_ff @(posedge clock) begin
+    parked_a <= take_a || (parked_a && read_a);
+    parked_b <= take_b || (parked_b && read_b);
+  end
+
   // SRAMS
-  // Load returns take A or B only in cycles in which the burst leaves it free.
-  logic       write_a;
-  logic       write_b;
+  logic [63:0] sram_data_a;
+  logic [63:0] sram_data_b;
+  logic        forward_a;
+  logic        forward_b;
   logic [63:0] read_data_a;
   logic [63:0] read_data_b;
 
-  assign write_a = return_head_sram && !return_head_to_b && !read_a;
-  assign write_b = return_head_sram && return_head_to_b && !read_b;
-  assign return_sram_written = write_a || write_b;
-
   sram_256x64 u_sram_a (
     .clock(clock),
-    .enable(read_a || write_a),
+    .enable(read_a || parked_a),
     .write(!read_a),
-    .address(read_a ? sample_counter[8:1] : return_head_word),
-    .write_data(return_head_data),
-    .read_data(read_data_a)
+    .address(read_a ? sample_address : parked_word_a),
+    .write_data(parked_data_a),
+    .read_data(sram_data_a)
   );
 
   sram_256x64 u_sram_b (
     .clock(clock),
-    .enable(read_b || write_b),
+    .enable(read_b || parked_b),
     .write(!read_b),
-    .address(read_b ? (burst_start ? coefficient_counter[9:2] : coefficient_end[9:2]) : return_head_word),
-    .write_data(return_head_data),
-    .read_data(read_data_b)
+    .address(read_b ? coefficient_address : parked_word_b),
+    .write_data(parked_data_b),
+    .read_data(sram_data_b)
   );
+
+  // A parked word stays put while its SRAM is read, so it is still there to
+  // be forwarded in the cycle after the read.
+  always_ff @(posedge clock) begin
+    forward_a <= read_a && parked_a && (sample_address == parked_word_a);
+    forward_b <= read_b && parked_b && (coefficient_address == parked_word_b);
+  end
+
+  assign read_data_a = forward_a ? parked_data_a : sram_data_a;
+  assign read_data_b = forward_b ? parked_data_b : sram_data_b;
 
   // READ CYCLE
   logic       read_valid;

@@ -1,4 +1,4 @@
-// Eight-entry injection queue of one router output, reserved in T and filled in W.
+// Eight-entry injection queue of one router output, filled in W; the trigger unit counts its reservations.
 module injection_queue
   import quad_pkg::*;
 (
@@ -6,9 +6,7 @@ module injection_queue
   input  logic                 reset_n,
   input  logic                 scan_en,
 
-  // RESERVATION AND FILL
-  output logic                 free,
-  input  logic                 reserve,
+  // FILL
   input  logic                 write,
   input  logic [TAG_BITS-1:0]  write_tag,
   input  logic [WORD_BITS-1:0] write_data,
@@ -22,7 +20,6 @@ module injection_queue
 
   localparam int INDEX_BITS = $clog2(INJECT_QUEUE_DEPTH);
 
-  logic [INDEX_BITS:0]           allocated;       // reserved plus filled, 0 to 8
   logic [INDEX_BITS:0]           write_pointer;   // top bit is the wrap
   logic [INDEX_BITS:0]           read_pointer;
   logic [INDEX_BITS:0]           filled;
@@ -30,20 +27,6 @@ module injection_queue
   logic [INJECT_QUEUE_DEPTH-1:0] entry_clock;
   logic [TAG_BITS-1:0]           entry_tag [INJECT_QUEUE_DEPTH];
   logic [WORD_BITS-1:0]          entry_data [INJECT_QUEUE_DEPTH];
-
-  // RESERVATIONS
-  // An entry counts from its reservation until its word leaves, so it can be reserved again in the next cycle.
-  assign free = allocated < (INDEX_BITS + 1)'(INJECT_QUEUE_DEPTH);
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      allocated <= '0;
-    end else if (reserve && !pop) begin
-      allocated <= allocated + 1'b1;
-    end else if (!reserve && pop) begin
-      allocated <= allocated - 1'b1;
-    end
-  end
 
   // POINTERS
   always_ff @(posedge clock) begin
@@ -96,8 +79,7 @@ module injection_queue
 
   always_ff @(posedge clock) begin
     if (reset_n) begin
-      assert (!(reserve && !free)) else $error("injection entry reserved with none free");
-      assert (!(write && filled >= allocated)) else $error("injection word written without a reservation");
+      assert (!(write && filled == (INDEX_BITS + 1)'(INJECT_QUEUE_DEPTH))) else $error("injection word written with the queue full");
       assert (!(pop && !head_valid)) else $error("injection queue popped while empty");
     end
   end

@@ -49,6 +49,7 @@ module memory_config (
   logic        write_access;
   logic        read_pending;
   logic [31:0] read_value;
+  logic [31:0] read_data_n;
   logic        set_write_base;
   logic        set_write_stride;
   logic        set_write_count;
@@ -181,15 +182,19 @@ module memory_config (
     endcase
   end
 
+  // The return register is held inverted: the only flop output is QN, so the
+  // port is then driven without an inverter on its tight budget.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_pending <= 1'b0;
-      cfg_rdata <= '0;
+      read_data_n <= '1;
     end else begin
       read_pending <= access_valid && !access_write;
-      cfg_rdata <= read_pending ? read_value : '0;
+      read_data_n <= ~(read_pending ? read_value : '0);
     end
   end
+
+  assign cfg_rdata = ~read_data_n;
 
   // CHECKS
   read_address_held: assert property (@(posedge clock) disable iff (!reset_n) !(cfg_select && access_valid && !access_write));

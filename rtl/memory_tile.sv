@@ -67,9 +67,9 @@ module memory_tile
 );
 
   logic                       reset_n;           // core_rst_n registered on entry
-  logic [7:0]                 channel_valid;     // tiles 0 to 3, writer low and high, reader low and high
+  logic [7:0][7:0]            channel_bank;      // tiles 0 to 3, writer low and high, reader low and high
   logic [7:0]                 channel_write;
-  logic [7:0][10:0]           channel_address;
+  logic [7:0][7:0]            channel_row;
   logic [5:0][63:0]           channel_wdata;
   logic [7:0]                 channel_granted;
   logic [5:0][63:0]           channel_rdata;
@@ -110,9 +110,9 @@ module memory_tile
     .req_credit(tile0_req_credit),
     .rsp_valid(tile0_rsp_valid),
     .rsp_data(tile0_rsp_data),
-    .head_valid(channel_valid[0]),
+    .head_bank(channel_bank[0]),
     .head_write(channel_write[0]),
-    .head_address(channel_address[0]),
+    .head_row(channel_row[0]),
     .head_wdata(channel_wdata[0]),
     .head_granted(channel_granted[0]),
     .read_data(channel_rdata[0])
@@ -129,9 +129,9 @@ module memory_tile
     .req_credit(tile1_req_credit),
     .rsp_valid(tile1_rsp_valid),
     .rsp_data(tile1_rsp_data),
-    .head_valid(channel_valid[1]),
+    .head_bank(channel_bank[1]),
     .head_write(channel_write[1]),
-    .head_address(channel_address[1]),
+    .head_row(channel_row[1]),
     .head_wdata(channel_wdata[1]),
     .head_granted(channel_granted[1]),
     .read_data(channel_rdata[1])
@@ -148,9 +148,9 @@ module memory_tile
     .req_credit(tile2_req_credit),
     .rsp_valid(tile2_rsp_valid),
     .rsp_data(tile2_rsp_data),
-    .head_valid(channel_valid[2]),
+    .head_bank(channel_bank[2]),
     .head_write(channel_write[2]),
-    .head_address(channel_address[2]),
+    .head_row(channel_row[2]),
     .head_wdata(channel_wdata[2]),
     .head_granted(channel_granted[2]),
     .read_data(channel_rdata[2])
@@ -167,9 +167,9 @@ module memory_tile
     .req_credit(tile3_req_credit),
     .rsp_valid(tile3_rsp_valid),
     .rsp_data(tile3_rsp_data),
-    .head_valid(channel_valid[3]),
+    .head_bank(channel_bank[3]),
     .head_write(channel_write[3]),
-    .head_address(channel_address[3]),
+    .head_row(channel_row[3]),
     .head_wdata(channel_wdata[3]),
     .head_granted(channel_granted[3]),
     .read_data(channel_rdata[3])
@@ -193,12 +193,12 @@ module memory_tile
     .busy(write_busy),
     .beats(write_beats),
     .ended_on_last(write_ended_on_last),
-    .low_valid(channel_valid[4]),
-    .low_address(channel_address[4]),
+    .low_bank(channel_bank[4]),
+    .low_row(channel_row[4]),
     .low_data(channel_wdata[4]),
     .low_granted(channel_granted[4]),
-    .high_valid(channel_valid[5]),
-    .high_address(channel_address[5]),
+    .high_bank(channel_bank[5]),
+    .high_row(channel_row[5]),
     .high_data(channel_wdata[5]),
     .high_granted(channel_granted[5])
   );
@@ -217,12 +217,12 @@ module memory_tile
     .count(read_count),
     .busy(read_busy),
     .beats_sent(read_beats),
-    .low_valid(channel_valid[6]),
-    .low_address(channel_address[6]),
+    .low_bank(channel_bank[6]),
+    .low_row(channel_row[6]),
     .low_granted(channel_granted[6]),
     .low_data(channel_rdata[4]),
-    .high_valid(channel_valid[7]),
-    .high_address(channel_address[7]),
+    .high_bank(channel_bank[7]),
+    .high_row(channel_row[7]),
     .high_granted(channel_granted[7]),
     .high_data(channel_rdata[5])
   );
@@ -256,9 +256,9 @@ module memory_tile
   crossbar u_crossbar (
     .clock(core_clk),
     .reset_n(reset_n),
-    .channel_valid(channel_valid),
+    .channel_bank(channel_bank),
     .channel_write(channel_write),
-    .channel_address(channel_address),
+    .channel_row(channel_row),
     .channel_wdata(channel_wdata),
     .channel_granted(channel_granted),
     .channel_rdata(channel_rdata),

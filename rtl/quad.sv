@@ -107,9 +107,12 @@ module quad
   );
 
   // CONFIGURATION
-  // The slave's held access drives the shared write, address and data lines of
-  // the core-side bus directly. They stay put until the response, so only the
-  // selects need the bridge.
+  // The bridge drives the memory tile itself (depth 0). Stage 1, in the channel
+  // between tiles 0 and 1, serves tiles 0 and 1 and the link monitors beside
+  // them (depth 1). Stage 2, in the channel between tiles 2 and 3, serves tiles
+  // 2 and 3, their link monitors and the east link (depth 2).
+  localparam int CFG_DEPTH = 2;
+
   logic        access_launch;
   logic        access_write;
   logic [15:2] access_address;
@@ -119,11 +122,33 @@ module quad
   logic [1:0]  access_response;
   logic [31:0] access_read_data;
 
-  logic [5:0]                      bridge_request;
-  logic                            bridge_error;
-  logic [CFG_DATA_BITS-1:0]        bridge_data;
-  logic [5:0]                      cfg_select;     // 0 memory tile, 1 to 4 tiles 0 to 3, 5 link control
-  logic [5:0][CFG_DATA_BITS-1:0]   cfg_rdata;
+  logic [5:0]                     bridge_request;
+  logic                           bridge_error;
+  logic [CFG_DATA_BITS-1:0]       bridge_data;
+
+  logic [5:0]                     bridge_select;      // 0 memory tile, 1 to 4 tiles 0 to 3, 5 link control
+  logic                           bridge_write;
+  logic [CFG_ADDR_BITS-1:0]       bridge_addr;
+  logic [CFG_DATA_BITS-1:0]       bridge_wdata;
+  logic [CFG_DATA_BITS-1:0]       bridge_rdata;
+
+  logic                           stage1_reset_n;
+  logic [5:0]                     stage1_select;
+  logic                           stage1_write;
+  logic [CFG_ADDR_BITS-1:0]       stage1_addr;
+  logic [CFG_DATA_BITS-1:0]       stage1_wdata;
+  logic [CFG_DATA_BITS-1:0]       stage1_rdata;
+
+  logic                           stage2_reset_n;
+  logic [5:0]                     stage2_select;
+  logic                           stage2_write;
+  logic [CFG_ADDR_BITS-1:0]       stage2_addr;
+  logic [CFG_DATA_BITS-1:0]       stage2_wdata;
+  logic [CFG_DATA_BITS-1:0]       stage2_rdata;
+
+  logic [CFG_DATA_BITS-1:0]       memory_rdata;
+  logic [3:0][CFG_DATA_BITS-1:0]  tile_rdata;
+  logic [8:0][CFG_DATA_BITS-1:0]  monitor_rdata;
 
   axi_lite_slave u_axi_slave (
     .cfg_clk(cfg_clk),
@@ -155,7 +180,9 @@ module quad
     .access_read_data(access_read_data)
   );
 
-  quad_config u_config (
+  quad_config #(
+    .BUS_DEPTH(CFG_DEPTH)
+  ) u_config (
     .cfg_clk(cfg_clk),
     .cfg_reset_n(cfg_reset_n),
     .core_reset_n(core_reset_n),
@@ -172,20 +199,74 @@ module quad
     .bridge_data(bridge_data)
   );
 
-  cfg_bridge u_bridge (
+  // Per target, bit d is set where the target has a part at depth d: link
+  // control, tiles 3 to 0, memory tile.
+  cfg_bridge #(
+    .DEPTH(CFG_DEPTH),
+    .TARGET_DEPTHS({3'b110, 3'b100, 3'b100, 3'b010, 3'b010, 3'b001})
+  ) u_bridge (
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
     .cfg_phase(cfg_phase),
     .request(bridge_request),
+    .access_write(access_write),
+    .access_address(access_address[11:2]),
+    .access_data(access_data),
     .response_error(bridge_error),
     .response_data(bridge_data),
-    .cfg_select(cfg_select),
-    .cfg_rdata(cfg_rdata)
+    .cfg_select(bridge_select),
+    .cfg_write(bridge_write),
+    .cfg_addr(bridge_addr),
+    .cfg_wdata(bridge_wdata),
+    .cfg_rdata(bridge_rdata)
   );
 
-  // LINK CONTROL
+  assign bridge_rdata = memory_rdata | stage1_rdata;
+
+  cfg_stage #(
+    .TARGETS(6'b111110),
+    .RETURNS(7)
+  ) u_cfg_stage1 (
+    .core_clk(core_clk),
+    .reset_in_n(core_reset_n),
+    .reset_out_n(stage1_reset_n),
+    .select_in(bridge_select),
+    .write_in(bridge_write),
+    .addr_in(bridge_addr),
+    .wdata_in(bridge_wdata),
+    .select_out(stage1_select),
+    .write_out(stage1_write),
+    .addr_out(stage1_addr),
+    .wdata_out(stage1_wdata),
+    .rdata_in({stage2_rdata, monitor_rdata[5], monitor_rdata[4], monitor_rdata[1], monitor_rdata[0],
+               tile_rdata[1], tile_rdata[0]}),
+    .rdata_out(stage1_rdata)
+  );
+
+  cfg_stage #(
+    .TARGETS(6'b111000),
+    .RETURNS(7)
+  ) u_cfg_stage2 (
+    .core_clk(core_clk),
+    .reset_in_n(stage1_reset_n),
+    .reset_out_n(stage2_reset_n),
+    .select_in(stage1_select),
+    .write_in(stage1_write),
+    .addr_in(stage1_addr),
+    .wdata_in(stage1_wdata),
+    .select_out(stage2_select),
+    .write_out(stage2_write),
+    .addr_out(stage2_addr),
+    .wdata_out(stage2_wdata),
+    .rdata_in({monitor_rdata[8], monitor_rdata[7], monitor_rdata[6], monitor_rdata[3], monitor_rdata[2],
+               tile_rdata[3], tile_rdata[2]}),
+    .rdata_out(stage2_rdata)
+  );
+
+  // LINK MONITORS
   // Boundary link k: north of tile k (0 to 3), south of tile k - 4 (4 to 7),
-  // east of tile 3 (8).
+  // east of tile 3 (8). Each monitor sits beside its tile's link pins and
+  // takes the bus from the stage nearest to it.
   logic [3:0] tile_north_link_up;
   logic [3:0] tile_north_peer_up;
   logic [3:0] tile_south_link_up;
@@ -199,23 +280,193 @@ module quad
   logic       tile_east_tx_valid;
   logic       tile_east_rx_credit;
 
-  link_control u_link_control (
+  link_monitor #(
+    .LINK(0)
+  ) u_north_monitor0 (
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
-    .tile_link_up({tile_east_link_up, tile_south_link_up, tile_north_link_up}),
-    .tile_peer_up({tile_east_peer_up, tile_south_peer_up, tile_north_peer_up}),
-    .pin_link_up({east_link_up, south_link_up, north_link_up}),
-    .pin_peer_up({east_peer_up, south_peer_up, north_peer_up}),
-    .tile_tx_valid({tile_east_tx_valid, tile_south_tx_valid, tile_north_tx_valid}),
-    .pin_tx_valid({east_tx_valid, south_tx_valid, north_tx_valid}),
-    .tile_rx_credit({tile_east_rx_credit, tile_south_rx_credit, tile_north_rx_credit}),
-    .pin_rx_credit({east_rx_credit, south_rx_credit, north_rx_credit}),
-    .rx_valid({east_rx_valid, south_rx_valid, north_rx_valid}),
-    .cfg_select(cfg_select[5]),
-    .cfg_write(access_write),
-    .cfg_addr(access_address[11:2]),
-    .cfg_wdata(access_data[8:0]),
-    .cfg_rdata(cfg_rdata[5])
+    .reset_n(stage1_reset_n),
+    .tile_link_up(tile_north_link_up[0]),
+    .tile_peer_up(tile_north_peer_up[0]),
+    .pin_link_up(north_link_up[0]),
+    .pin_peer_up(north_peer_up[0]),
+    .tile_tx_valid(tile_north_tx_valid[0]),
+    .pin_tx_valid(north_tx_valid[0]),
+    .tile_rx_credit(tile_north_rx_credit[0]),
+    .pin_rx_credit(north_rx_credit[0]),
+    .rx_valid(north_rx_valid[0]),
+    .cfg_select(stage1_select[5]),
+    .cfg_write(stage1_write),
+    .cfg_addr(stage1_addr),
+    .cfg_wdata(stage1_wdata[0]),
+    .cfg_rdata(monitor_rdata[0])
+  );
+
+  link_monitor #(
+    .LINK(1)
+  ) u_north_monitor1 (
+    .core_clk(core_clk),
+    .reset_n(stage1_reset_n),
+    .tile_link_up(tile_north_link_up[1]),
+    .tile_peer_up(tile_north_peer_up[1]),
+    .pin_link_up(north_link_up[1]),
+    .pin_peer_up(north_peer_up[1]),
+    .tile_tx_valid(tile_north_tx_valid[1]),
+    .pin_tx_valid(north_tx_valid[1]),
+    .tile_rx_credit(tile_north_rx_credit[1]),
+    .pin_rx_credit(north_rx_credit[1]),
+    .rx_valid(north_rx_valid[1]),
+    .cfg_select(stage1_select[5]),
+    .cfg_write(stage1_write),
+    .cfg_addr(stage1_addr),
+    .cfg_wdata(stage1_wdata[1]),
+    .cfg_rdata(monitor_rdata[1])
+  );
+
+  link_monitor #(
+    .LINK(4)
+  ) u_south_monitor0 (
+    .core_clk(core_clk),
+    .reset_n(stage1_reset_n),
+    .tile_link_up(tile_south_link_up[0]),
+    .tile_peer_up(tile_south_peer_up[0]),
+    .pin_link_up(south_link_up[0]),
+    .pin_peer_up(south_peer_up[0]),
+    .tile_tx_valid(tile_south_tx_valid[0]),
+    .pin_tx_valid(south_tx_valid[0]),
+    .tile_rx_credit(tile_south_rx_credit[0]),
+    .pin_rx_credit(south_rx_credit[0]),
+    .rx_valid(south_rx_valid[0]),
+    .cfg_select(stage1_select[5]),
+    .cfg_write(stage1_write),
+    .cfg_addr(stage1_addr),
+    .cfg_wdata(stage1_wdata[4]),
+    .cfg_rdata(monitor_rdata[4])
+  );
+
+  link_monitor #(
+    .LINK(5)
+  ) u_south_monitor1 (
+    .core_clk(core_clk),
+    .reset_n(stage1_reset_n),
+    .tile_link_up(tile_south_link_up[1]),
+    .tile_peer_up(tile_south_peer_up[1]),
+    .pin_link_up(south_link_up[1]),
+    .pin_peer_up(south_peer_up[1]),
+    .tile_tx_valid(tile_south_tx_valid[1]),
+    .pin_tx_valid(south_tx_valid[1]),
+    .tile_rx_credit(tile_south_rx_credit[1]),
+    .pin_rx_credit(south_rx_credit[1]),
+    .rx_valid(south_rx_valid[1]),
+    .cfg_select(stage1_select[5]),
+    .cfg_write(stage1_write),
+    .cfg_addr(stage1_addr),
+    .cfg_wdata(stage1_wdata[5]),
+    .cfg_rdata(monitor_rdata[5])
+  );
+
+  link_monitor #(
+    .LINK(2)
+  ) u_north_monitor2 (
+    .core_clk(core_clk),
+    .reset_n(stage2_reset_n),
+    .tile_link_up(tile_north_link_up[2]),
+    .tile_peer_up(tile_north_peer_up[2]),
+    .pin_link_up(north_link_up[2]),
+    .pin_peer_up(north_peer_up[2]),
+    .tile_tx_valid(tile_north_tx_valid[2]),
+    .pin_tx_valid(north_tx_valid[2]),
+    .tile_rx_credit(tile_north_rx_credit[2]),
+    .pin_rx_credit(north_rx_credit[2]),
+    .rx_valid(north_rx_valid[2]),
+    .cfg_select(stage2_select[5]),
+    .cfg_write(stage2_write),
+    .cfg_addr(stage2_addr),
+    .cfg_wdata(stage2_wdata[2]),
+    .cfg_rdata(monitor_rdata[2])
+  );
+
+  link_monitor #(
+    .LINK(3)
+  ) u_north_monitor3 (
+    .core_clk(core_clk),
+    .reset_n(stage2_reset_n),
+    .tile_link_up(tile_north_link_up[3]),
+    .tile_peer_up(tile_north_peer_up[3]),
+    .pin_link_up(north_link_up[3]),
+    .pin_peer_up(north_peer_up[3]),
+    .tile_tx_valid(tile_north_tx_valid[3]),
+    .pin_tx_valid(north_tx_valid[3]),
+    .tile_rx_credit(tile_north_rx_credit[3]),
+    .pin_rx_credit(north_rx_credit[3]),
+    .rx_valid(north_rx_valid[3]),
+    .cfg_select(stage2_select[5]),
+    .cfg_write(stage2_write),
+    .cfg_addr(stage2_addr),
+    .cfg_wdata(stage2_wdata[3]),
+    .cfg_rdata(monitor_rdata[3])
+  );
+
+  link_monitor #(
+    .LINK(6)
+  ) u_south_monitor2 (
+    .core_clk(core_clk),
+    .reset_n(stage2_reset_n),
+    .tile_link_up(tile_south_link_up[2]),
+    .tile_peer_up(tile_south_peer_up[2]),
+    .pin_link_up(south_link_up[2]),
+    .pin_peer_up(south_peer_up[2]),
+    .tile_tx_valid(tile_south_tx_valid[2]),
+    .pin_tx_valid(south_tx_valid[2]),
+    .tile_rx_credit(tile_south_rx_credit[2]),
+    .pin_rx_credit(south_rx_credit[2]),
+    .rx_valid(south_rx_valid[2]),
+    .cfg_select(stage2_select[5]),
+    .cfg_write(stage2_write),
+    .cfg_addr(stage2_addr),
+    .cfg_wdata(stage2_wdata[6]),
+    .cfg_rdata(monitor_rdata[6])
+  );
+
+  link_monitor #(
+    .LINK(7)
+  ) u_south_monitor3 (
+    .core_clk(core_clk),
+    .reset_n(stage2_reset_n),
+    .tile_link_up(tile_south_link_up[3]),
+    .tile_peer_up(tile_south_peer_up[3]),
+    .pin_link_up(south_link_up[3]),
+    .pin_peer_up(south_peer_up[3]),
+    .tile_tx_valid(tile_south_tx_valid[3]),
+    .pin_tx_valid(south_tx_valid[3]),
+    .tile_rx_credit(tile_south_rx_credit[3]),
+    .pin_rx_credit(south_rx_credit[3]),
+    .rx_valid(south_rx_valid[3]),
+    .cfg_select(stage2_select[5]),
+    .cfg_write(stage2_write),
+    .cfg_addr(stage2_addr),
+    .cfg_wdata(stage2_wdata[7]),
+    .cfg_rdata(monitor_rdata[7])
+  );
+
+  link_monitor #(
+    .LINK(8)
+  ) u_east_monitor (
+    .core_clk(core_clk),
+    .reset_n(stage2_reset_n),
+    .tile_link_up(tile_east_link_up),
+    .tile_peer_up(tile_east_peer_up),
+    .pin_link_up(east_link_up),
+    .pin_peer_up(east_peer_up),
+    .tile_tx_valid(tile_east_tx_valid),
+    .pin_tx_valid(east_tx_valid),
+    .tile_rx_credit(tile_east_rx_credit),
+    .pin_rx_credit(east_rx_credit),
+    .rx_valid(east_rx_valid),
+    .cfg_select(stage2_select[5]),
+    .cfg_write(stage2_write),
+    .cfg_addr(stage2_addr),
+    .cfg_wdata(stage2_wdata[8]),
+    .cfg_rdata(monitor_rdata[8])
   );
 
   // TILE LINKS INSIDE THE QUAD
@@ -245,10 +496,11 @@ module quad
   // The top's own four chains are stitched at insertion.
   assign scan_out[3:0] = 4'd0;
 
-  // UNREAD INPUTS
-  // Byte offsets inside a word are ignored, and the top's scan inputs wait for insertion.
-  logic unused_inputs;
-  assign unused_inputs = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], scan_in[3:0]};
+  // UNREAD SIGNALS
+  // Byte offsets inside a word are ignored, the top's scan inputs wait for insertion, and stage 2 carries
+  // selects of targets west of it.
+  logic unused_signals;
+  assign unused_signals = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], scan_in[3:0], stage2_select[2:0]};
 
   // MEMORY TILE
   memory_tile u_memory (
@@ -290,11 +542,11 @@ module quad
     .m_axis_tready(m_axis_tready),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tlast(m_axis_tlast),
-    .cfg_select(cfg_select[0]),
-    .cfg_write(access_write),
-    .cfg_addr(access_address[11:2]),
-    .cfg_wdata(access_data),
-    .cfg_rdata(cfg_rdata[0]),
+    .cfg_select(bridge_select[0]),
+    .cfg_write(bridge_write),
+    .cfg_addr(bridge_addr),
+    .cfg_wdata(bridge_wdata),
+    .cfg_rdata(memory_rdata),
     .scan_en(scan_en),
     .scan_in(scan_in[11:4]),
     .scan_out(scan_out[11:4])
@@ -353,11 +605,11 @@ module quad
     .mem_req_credit(mem_req_credit[0]),
     .mem_rsp_valid(mem_rsp_valid[0]),
     .mem_rsp_data(mem_rsp_data[0]),
-    .cfg_select(cfg_select[1]),
-    .cfg_write(access_write),
-    .cfg_addr(access_address[11:2]),
-    .cfg_wdata(access_data),
-    .cfg_rdata(cfg_rdata[1]),
+    .cfg_select(stage1_select[1]),
+    .cfg_write(stage1_write),
+    .cfg_addr(stage1_addr),
+    .cfg_wdata(stage1_wdata),
+    .cfg_rdata(tile_rdata[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[19:12]),
     .scan_out(scan_out[19:12])
@@ -414,11 +666,11 @@ module quad
     .mem_req_credit(mem_req_credit[1]),
     .mem_rsp_valid(mem_rsp_valid[1]),
     .mem_rsp_data(mem_rsp_data[1]),
-    .cfg_select(cfg_select[2]),
-    .cfg_write(access_write),
-    .cfg_addr(access_address[11:2]),
-    .cfg_wdata(access_data),
-    .cfg_rdata(cfg_rdata[2]),
+    .cfg_select(stage1_select[2]),
+    .cfg_write(stage1_write),
+    .cfg_addr(stage1_addr),
+    .cfg_wdata(stage1_wdata),
+    .cfg_rdata(tile_rdata[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[27:20]),
     .scan_out(scan_out[27:20])
@@ -475,11 +727,11 @@ module quad
     .mem_req_credit(mem_req_credit[2]),
     .mem_rsp_valid(mem_rsp_valid[2]),
     .mem_rsp_data(mem_rsp_data[2]),
-    .cfg_select(cfg_select[3]),
-    .cfg_write(access_write),
-    .cfg_addr(access_address[11:2]),
-    .cfg_wdata(access_data),
-    .cfg_rdata(cfg_rdata[3]),
+    .cfg_select(stage2_select[3]),
+    .cfg_write(stage2_write),
+    .cfg_addr(stage2_addr),
+    .cfg_wdata(stage2_wdata),
+    .cfg_rdata(tile_rdata[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[35:28]),
     .scan_out(scan_out[35:28])
@@ -536,11 +788,11 @@ module quad
     .mem_req_credit(mem_req_credit[3]),
     .mem_rsp_valid(mem_rsp_valid[3]),
     .mem_rsp_data(mem_rsp_data[3]),
-    .cfg_select(cfg_select[4]),
-    .cfg_write(access_write),
-    .cfg_addr(access_address[11:2]),
-    .cfg_wdata(access_data),
-    .cfg_rdata(cfg_rdata[4]),
+    .cfg_select(stage2_select[4]),
+    .cfg_write(stage2_write),
+    .cfg_addr(stage2_addr),
+    .cfg_wdata(stage2_wdata),
+    .cfg_rdata(tile_rdata[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[43:36]),
     .scan_out(scan_out[43:36])

@@ -1,5 +1,7 @@
 // Quad registers and the address decode of the configuration accesses.
-module quad_config (
+module quad_config #(
+  parameter int BUS_DEPTH = 0               // register stages to the farthest core-domain target
+) (
   input  logic        cfg_clk,
   input  logic        cfg_reset_n,          // synchronous, active low
   input  logic        core_reset_n,         // core_clk domain, synchronized
@@ -45,7 +47,7 @@ module quad_config (
 
   logic [31:0] scratch;
   logic        core_running;
-  logic [1:0]  wait_stage;
+  logic [BUS_DEPTH+1:0] wait_stage;
   logic [31:0] local_data;
 
   // DECODE
@@ -69,20 +71,22 @@ module quad_config (
   assign forward = (|target) & ~strobe_error;
 
   // BRIDGE REQUEST
-  // The bridge holds its answer in the core_clk cycle before the third cfg_clk
-  // edge after the request, so the response is taken on that edge, which ends
-  // the cycle in which the second wait stage is set.
+  // Each bus stage adds two core_clk cycles to the farthest return, one out and
+  // one back, which is one cfg_clk cycle. The bridge holds the farthest answer
+  // in the core_clk cycle that ends on cfg_clk edge BUS_DEPTH + 3 after the
+  // request, so every core-domain access answers on edge H + 4 + BUS_DEPTH,
+  // whatever its target.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       bridge_request <= 6'd0;
-      wait_stage <= 2'd0;
+      wait_stage <= '0;
     end else begin
       bridge_request <= (access_launch & forward) ? target : 6'd0;
-      wait_stage <= {wait_stage[0], |bridge_request};
+      wait_stage <= {wait_stage[BUS_DEPTH:0], |bridge_request};
     end
   end
 
-  assign access_done = (access_launch & ~forward) | wait_stage[1];
+  assign access_done = (access_launch & ~forward) | wait_stage[BUS_DEPTH+1];
 
   // QUAD REGISTERS
   always_ff @(posedge cfg_clk) begin

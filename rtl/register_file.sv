@@ -55,29 +55,54 @@ module register_file
   end
 
   // READ WITH BYPASS
+  // Each port decodes its index once and reads the file by AND-OR, so that
+  // an index bit drives sixteen decoders and not every bit of a mux tree.
   // The youngest result wins: X2, then X3, then the W write in flight.
-  function automatic logic [31:0] read_port(
-    input logic [3:0]        index,
-    input logic [15:0][31:0] file,
-    input logic              x2_hit,
-    input logic [31:0]       x2_value,
-    input logic              x3_hit,
-    input logic [31:0]       x3_value,
-    input logic              w_hit,
-    input logic [31:0]       w_value
-  );
-    if (x2_hit) begin
-      return x2_value;
-    end else if (x3_hit) begin
-      return x3_value;
-    end else if (w_hit) begin
-      return w_value;
-    end
-    return file[index];
-  endfunction
+  logic [2:0][3:0]  read_index;
+  logic [2:0][31:0] read_data;
 
-  assign a_data = read_port(a_index, registers, x2_write && (x2_index == a_index), x2_data, x3_write && (x3_index == a_index), x3_data, write_enable && (write_index == a_index), write_data);
-  assign b_data = read_port(b_index, registers, x2_write && (x2_index == b_index), x2_data, x3_write && (x3_index == b_index), x3_data, write_enable && (write_index == b_index), write_data);
-  assign c_data = read_port(c_index, registers, x2_write && (x2_index == c_index), x2_data, x3_write && (x3_index == c_index), x3_data, write_enable && (write_index == c_index), write_data);
+  assign read_index = {c_index, b_index, a_index};
+
+  for (genvar p = 0; p < 3; p++) begin : g_read
+    logic [15:0] decoded;
+    logic [31:0] file_value;
+    logic        x2_hit;
+    logic        x3_hit;
+    logic        w_hit;
+    logic [31:0] port_value;
+
+    for (genvar r = 0; r < 16; r++) begin : g_decode
+      assign decoded[r] = read_index[p] == 4'(r);
+    end
+
+    always_comb begin
+      file_value = 32'd0;
+      for (int r = 0; r < 16; r++) begin
+        file_value = file_value | ({32{decoded[r]}} & registers[r]);
+      end
+    end
+
+    assign x2_hit = x2_write && (x2_index == read_index[p]);
+    assign x3_hit = x3_write && (x3_index == read_index[p]);
+    assign w_hit = write_enable && (write_index == read_index[p]);
+
+    always_comb begin
+      if (x2_hit) begin
+        port_value = x2_data;
+      end else if (x3_hit) begin
+        port_value = x3_data;
+      end else if (w_hit) begin
+        port_value = write_data;
+      end else begin
+        port_value = file_value;
+      end
+    end
+
+    assign read_data[p] = port_value;
+  end
+
+  assign a_data = read_data[0];
+  assign b_data = read_data[1];
+  assign c_data = read_data[2];
 
 endmodule

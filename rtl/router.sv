@@ -58,14 +58,12 @@ module router
   input  logic [47:0]      route_table,    // input i, tag t at bits 3*(4*i+t) +: 3
 
   // LOCAL PORT
-  output logic [3:0]       local_valid,
-  output logic [3:0][1:0]  local_tag,
+  output logic [3:0][3:0]  head_tag_hot,   // input, tag: the head's one-hot tag, zero while empty
   output logic [3:0][31:0] local_data,
   input  logic [3:0]       local_pop,
 
   // INJECTION
-  output logic [3:0]       inject_free,
-  input  logic [3:0]       inject_reserve,
+  output logic [3:0]       inject_pop,     // a word leaves the injection queue
   input  logic [3:0]       inject_write,
   input  logic [1:0]       inject_tag,
   input  logic [31:0]      inject_data,
@@ -90,15 +88,14 @@ module router
   logic [SIDES-1:0][WORD_BITS-1:0]  tx_data;
   logic [SIDES-1:0]                 tx_credit;
 
-  logic [SIDES-1:0]                 head_valid;
   logic [SIDES-1:0][TAG_BITS-1:0]   head_tag;
   logic [SIDES-1:0][WORD_BITS-1:0]  head_data;
-  logic [SIDES-1:0][ROUTE_BITS-1:0] destination;
-  logic [SIDES-1:0]                 routed_local;
+  logic [SIDES-1:0][3:0]            local_for_tag;     // [input][tag]
+  logic [SIDES-1:0][SIDES-1:0][3:0] output_for_tag;    // [output][input][tag]
+  logic [SIDES-1:0]                 local_valid;
   logic [SIDES-1:0][SIDES-1:0]      through_request;   // [output][input]
   logic [SIDES-1:0][SIDES-1:0]      through_grant;     // [output][input]
   logic [SIDES-1:0]                 through_pop;
-  logic [SIDES-1:0]                 pop;
 
   logic [SIDES-1:0]                 injection_valid;
   logic [SIDES-1:0][TAG_BITS-1:0]   injection_tag;
@@ -171,40 +168,53 @@ module router
   // INPUT QUEUES
   for (genvar i = 0; i < SIDES; i++) begin : g_input
     link_input_queue u_queue (
-      .clock       (clock),
-      .reset_n     (reset_n),
-      .scan_en     (scan_en),
-      .link_active (link_active[i]),
-      .rx_valid    (rx_valid[i]),
-      .rx_tag      (rx_tag[i]),
-      .rx_data     (rx_data[i]),
-      .rx_credit   (rx_credit[i]),
-      .head_valid  (head_valid[i]),
-      .head_tag    (head_tag[i]),
-      .head_data   (head_data[i]),
-      .pop         (pop[i])
+      .clock        (clock),
+      .reset_n      (reset_n),
+      .scan_en      (scan_en),
+      .link_active  (link_active[i]),
+      .rx_valid     (rx_valid[i]),
+      .rx_tag       (rx_tag[i]),
+      .rx_data      (rx_data[i]),
+      .rx_credit    (rx_credit[i]),
+      .head_tag_hot (head_tag_hot[i]),
+      .head_tag     (head_tag[i]),
+      .head_data    (head_data[i]),
+      .through_pop  (through_pop[i]),
+      .local_pop    (local_pop[i])
     );
   end
 
   // ROUTING
+  // Every route entry of the current context is decoded from the table's flops, so that a through
+  // request is the head's one-hot tag ANDed with these bits, with no lookup behind the head.
   // Entry values 1 to 4 name outputs north to west, and 0 and 5 to 7 are local.
-  always_comb begin
-    for (int i = 0; i < SIDES; i++) begin
-      destination[i] = route_table[ROUTE_BITS * (SIDES * i + int'(head_tag[i])) +: ROUTE_BITS];
-      routed_local[i] = (destination[i] == 3'd0) || (destination[i] > 3'd4);
+  for (genvar i = 0; i < SIDES; i++) begin : g_route_input
+    for (genvar t = 0; t < 4; t++) begin : g_route_tag
+      logic [ROUTE_BITS-1:0] entry;
+
+      assign entry = route_table[ROUTE_BITS * (SIDES * i + t) +: ROUTE_BITS];
+      assign local_for_tag[i][t] = (entry == 3'd0) || (entry > 3'd4);
+
+      for (genvar k = 0; k < SIDES; k++) begin : g_route_output
+        assign output_for_tag[k][i][t] = entry == 3'(k + 1);
+      end
     end
   end
 
   for (genvar i = 0; i < SIDES; i++) begin : g_through_input
     for (genvar k = 0; k < SIDES; k++) begin : g_through_output
-      assign through_request[k][i] = head_valid[i] && (destination[i] == 3'(k + 1));
+      assign through_request[k][i] = (head_tag_hot[i] & output_for_tag[k][i]) != 4'd0;
     end
   end
 
   // LOCAL PORT
-  assign local_valid = head_valid & routed_local;
-  assign local_tag = head_tag;
+  // The trigger unit takes the head tags and decodes the route table itself, so that each slot forms its
+  // own AND of the two and neither waits for the other before the wide fanout.
   assign local_data = head_data;
+
+  for (genvar i = 0; i < SIDES; i++) begin : g_local
+    assign local_valid[i] = (head_tag_hot[i] & local_for_tag[i]) != 4'd0;
+  end
 
   // POPS
   always_comb begin
@@ -214,16 +224,12 @@ module router
     end
   end
 
-  assign pop = through_pop | local_pop;
-
   // INJECTION QUEUES
   for (genvar k = 0; k < SIDES; k++) begin : g_injection
     injection_queue u_queue (
       .clock      (clock),
       .reset_n    (reset_n),
       .scan_en    (scan_en),
-      .free       (inject_free[k]),
-      .reserve    (inject_reserve[k]),
       .write      (inject_write[k]),
       .write_tag  (inject_tag),
       .write_data (inject_data),
@@ -233,6 +239,8 @@ module router
       .pop        (injection_grant[k])
     );
   end
+
+  assign inject_pop = injection_grant;
 
   // OUTPUTS
   for (genvar k = 0; k < SIDES; k++) begin : g_output
@@ -261,7 +269,6 @@ module router
     if (reset_n) begin
       assert ((local_pop & ~local_valid) == '0) else $error("local pop of a head that is not routed local");
       assert ($onehot0(local_pop)) else $error("more than one local pop in a cycle");
-      assert ($onehot0(inject_reserve)) else $error("more than one injection reservation in a cycle");
     end
   end
 

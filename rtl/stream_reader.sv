@@ -19,12 +19,12 @@ module stream_reader (
   output logic [11:0]  beats_sent,
 
   // BANK SIDE
-  output logic         low_valid,
-  output logic [10:0]  low_address,
+  output logic [7:0]   low_bank,          // one-hot, zero with no request
+  output logic [7:0]   low_row,
   input  logic         low_granted,
   input  logic [63:0]  low_data,
-  output logic         high_valid,
-  output logic [10:0]  high_address,
+  output logic [7:0]   high_bank,
+  output logic [7:0]   high_row,
   input  logic         high_granted,
   input  logic [63:0]  high_data
 );
@@ -33,6 +33,10 @@ module stream_reader (
   // until it is sent, at least three cycles, and the issue test sees the count
   // only as registered.
   localparam int DEPTH = 4;
+
+  function automatic logic [7:0] rotate(input logic [7:0] bank);
+    return {bank[6:0], bank[7]};
+  endfunction
 
   logic               running;           // beats of the block still to issue
   logic               final_beat;
@@ -76,11 +80,48 @@ module stream_reader (
   // Once one word of a beat is granted its entry is reserved, because the count
   // only falls until the beat is issued.
   assign room = allocated != 3'(DEPTH);
-  assign low_valid = running && room && !low_done;
-  assign high_valid = running && room && !high_done;
-  assign low_address = beat_address;
-  assign high_address = beat_address + 11'd1;
+  assign low_row = beat_address[10:3];
+  assign high_row = beat_address[10:3] + 8'(beat_address[2:0] == 3'd7);
   assign issued = (low_done || low_granted) && (high_done || high_granted);
+
+  // REQUESTED BANKS
+  // The banks of the words still to be granted are registered from next
+  // cycle's state, so that arbitration starts from flops. Both outcomes of this
+  // cycle's grants are formed ahead, so that the grants and the late pop only
+  // select; a pop always leaves room, because a beat issues only into a free
+  // entry. The high word's bank is the low word's bank plus one.
+  logic [2:0] step_bank_index;
+  logic [7:0] stay_bank;
+  logic [7:0] step_bank;
+  logic       stay_room;
+  logic       step_room;
+  logic       step_running;
+  logic [7:0] stay_low_bank;
+  logic [7:0] stay_high_bank;
+  logic [7:0] step_low_bank;
+  logic [7:0] step_high_bank;
+
+  assign step_bank_index = beat_address[2:0] + stride[2:0];
+  assign stay_bank = 8'd1 << (start ? base[2:0] : beat_address[2:0]);
+  assign step_bank = 8'd1 << step_bank_index;
+  assign stay_room = pop || allocated != 3'(DEPTH);
+  assign step_room = pop || allocated != 3'(DEPTH - 1);
+  assign step_running = running && !final_beat;
+
+  assign stay_low_bank = ((start || running) && stay_room && !(low_done || low_granted)) ? stay_bank : 8'd0;
+  assign stay_high_bank = ((start || running) && stay_room && !(high_done || high_granted)) ? rotate(stay_bank) : 8'd0;
+  assign step_low_bank = (step_running && step_room) ? step_bank : 8'd0;
+  assign step_high_bank = (step_running && step_room) ? rotate(step_bank) : 8'd0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      low_bank <= 8'd0;
+      high_bank <= 8'd0;
+    end else begin
+      low_bank <= issued ? step_low_bank : stay_low_bank;
+      high_bank <= issued ? step_high_bank : stay_high_bank;
+    end
+  end
 
   // FIFO ENTRIES
   always_comb begin
@@ -124,9 +165,75 @@ module stream_reader (
   end
 
   // STREAM OUT
-  assign m_axis_tvalid = low_filled[head] && high_filled[head] && reset_n;
-  assign m_axis_tdata = {fifo_high[head], fifo_low[head]};
-  assign m_axis_tlast = entry_last[head];
+  // The head beat is mirrored in output registers, so that the stream pins are
+  // driven from flops and not through the FIFO's read mux. The late pop only
+  // opens their clock gates: a popped head is complete and takes no word, so
+  // the data to load is the next entry's unless a word arrives for the head.
+  // The data mirror ignores the reset and may hold a stale beat until the
+  // first word reaches the head; tvalid is low until then.
+  logic [1:0]       next_head;
+  logic [1:0]       head_after_pop;
+  logic             low_to_mirror;
+  logic             high_to_mirror;
+  logic [DEPTH-1:0] next_low_filled;
+  logic [DEPTH-1:0] next_high_filled;
+  logic [DEPTH-1:0] next_entry_last;
+  logic             out_valid;
+  logic             out_last;
+  logic [63:0]      out_low;
+  logic [63:0]      out_high;
+  logic             out_low_clock;
+  logic             out_high_clock;
+
+  assign next_head = reset_n ? head + 2'(pop) : 2'd0;
+  assign head_after_pop = head + 2'd1;
+  assign low_to_mirror = low_load[head] || low_load[head_after_pop];
+  assign high_to_mirror = high_load[head] || high_load[head_after_pop];
+  assign next_low_filled = (low_filled | low_load) & ~entry_pop;
+  assign next_high_filled = (high_filled | high_load) & ~entry_pop;
+
+  always_comb begin
+    next_entry_last = entry_last;
+    if (issued) begin
+      next_entry_last[tail] = final_beat;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+    end else begin
+      out_valid <= next_low_filled[next_head] && next_high_filled[next_head];
+      out_last <= next_entry_last[next_head];
+    end
+  end
+
+  clock_gate u_out_low_gate (
+    .clock(clock),
+    .enable(low_load[head] || pop),
+    .test_enable(scan_en),
+    .gated_clock(out_low_clock)
+  );
+
+  clock_gate u_out_high_gate (
+    .clock(clock),
+    .enable(high_load[head] || pop),
+    .test_enable(scan_en),
+    .gated_clock(out_high_clock)
+  );
+
+  always_ff @(posedge out_low_clock) begin
+    out_low <= low_to_mirror ? low_data : fifo_low[head_after_pop];
+  end
+
+  always_ff @(posedge out_high_clock) begin
+    out_high <= high_to_mirror ? high_data : fifo_high[head_after_pop];
+  end
+
+  assign m_axis_tvalid = out_valid && reset_n;
+  assign m_axis_tdata = {out_high, out_low};
+  assign m_axis_tlast = out_last;
   assign pop = m_axis_tvalid && m_axis_tready;
 
   // BLOCK STATE
@@ -170,6 +277,12 @@ module stream_reader (
   // CHECKS
   no_overflow: assert property (@(posedge clock) disable iff (!reset_n) !(issued && allocated == 3'(DEPTH)));
   start_when_idle: assert property (@(posedge clock) disable iff (!reset_n) !(start && busy));
+  mirror_valid: assert property (@(posedge clock) disable iff (!reset_n)
+    out_valid == (low_filled[head] && high_filled[head]));
+  mirror_low: assert property (@(posedge clock) disable iff (!reset_n) !low_filled[head] || out_low == fifo_low[head]);
+  mirror_last: assert property (@(posedge clock) disable iff (!reset_n) out_last == entry_last[head]);
+  bank_follows_state: assert property (@(posedge clock) disable iff (!reset_n)
+    low_bank == ((running && room && !low_done) ? 8'd1 << beat_address[2:0] : 8'd0));
   free_on_arrival: assert property (@(posedge clock) disable iff (!reset_n)
     !(low_arriving && low_filled[arrival_entry]) && !(high_arriving && high_filled[arrival_entry]));
 

@@ -20,17 +20,21 @@ module stream_writer (
   output logic         ended_on_last,
 
   // BANK SIDE
-  output logic         low_valid,
-  output logic [10:0]  low_address,
+  output logic [7:0]   low_bank,          // one-hot, zero with no request
+  output logic [7:0]   low_row,
   output logic [63:0]  low_data,
   input  logic         low_granted,
-  output logic         high_valid,
-  output logic [10:0]  high_address,
+  output logic [7:0]   high_bank,
+  output logic [7:0]   high_row,
   output logic [63:0]  high_data,
   input  logic         high_granted
 );
 
   localparam int DEPTH = 2;
+
+  function automatic logic [7:0] rotate(input logic [7:0] bank);
+    return {bank[6:0], bank[7]};
+  endfunction
 
   logic               running;           // the block still takes beats
   logic               running_next;
@@ -43,7 +47,9 @@ module stream_writer (
   logic [DEPTH-1:0]   entry_valid_next;
   logic [DEPTH-1:0]   entry_load;
   logic [DEPTH-1:0]   entry_retire;
-  logic [10:0]        entry_address [DEPTH];
+  logic [7:0]         entry_row [DEPTH];
+  logic [7:0]         entry_high_row [DEPTH];
+  logic [2:0]         entry_bank_index [DEPTH];
   logic [127:0]       entry_data [DEPTH];
   logic               tail;
   logic               head;
@@ -81,7 +87,9 @@ module stream_writer (
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic         entry_clock;
-    logic [10:0]  address;
+    logic [7:0]   row;
+    logic [7:0]   row_after;
+    logic [2:0]   bank_index;
     logic [127:0] data;
 
     clock_gate u_clock_gate (
@@ -92,24 +100,77 @@ module stream_writer (
     );
 
     always_ff @(posedge entry_clock) begin
-      address <= beat_address;
+      row <= beat_address[10:3];
+      row_after <= beat_address[10:3] + 8'(beat_address[2:0] == 3'd7);
+      bank_index <= beat_address[2:0];
       data <= s_axis_tdata;
     end
 
-    assign entry_address[k] = address;
+    assign entry_row[k] = row;
+    assign entry_high_row[k] = row_after;
+    assign entry_bank_index[k] = bank_index;
     assign entry_data[k] = data;
   end
 
   // HEAD WORDS
   // Words a and a + 1 of a beat always fall in different banks, and each is
   // granted on its own.
-  assign low_valid = entry_valid[head] && !low_done;
-  assign high_valid = entry_valid[head] && !high_done;
-  assign low_address = entry_address[head];
-  assign high_address = entry_address[head] + 11'd1;
+  assign low_row = entry_row[head];
+  assign high_row = entry_high_row[head];
   assign low_data = entry_data[head][63:0];
   assign high_data = entry_data[head][127:64];
   assign retire = entry_valid[head] && (low_done || low_granted) && (high_done || high_granted);
+
+  // HEAD BANKS
+  // The banks that the head beat still requests are registered from next
+  // cycle's head, so that arbitration starts from flops. A beat taken into an
+  // empty buffer is the head at once: the take and the beat's bank index are
+  // registered as they are and combined in the next cycle, so that tvalid from
+  // the pins passes a single gate here. The high word's bank is the low word's
+  // bank plus one.
+  logic [7:0] held_low_bank;
+  logic [7:0] held_high_bank;
+  logic [7:0] head_bank;
+  logic [7:0] other_bank;
+  logic [7:0] stay_low_bank;
+  logic [7:0] stay_high_bank;
+  logic [7:0] advance_low_bank;
+  logic [7:0] advance_high_bank;
+  logic       take_would_lead;     // a beat taken in the last cycle went straight to the head
+  logic       taken;
+  logic       taken_at_head;
+  logic [2:0] taken_bank_index;
+  logic [7:0] taken_bank;
+
+  assign taken_at_head = taken && take_would_lead;
+  assign taken_bank = taken_at_head ? 8'd1 << taken_bank_index : 8'd0;
+  assign low_bank = held_low_bank | taken_bank;
+  assign high_bank = held_high_bank | rotate(taken_bank);
+
+  assign head_bank = 8'd1 << entry_bank_index[head];
+  assign other_bank = 8'd1 << entry_bank_index[!head];
+  assign stay_low_bank = (entry_valid[head] && !(low_done || low_granted)) ? head_bank : 8'd0;
+  assign stay_high_bank = (entry_valid[head] && !(high_done || high_granted)) ? rotate(head_bank) : 8'd0;
+  assign advance_low_bank = entry_valid[!head] ? other_bank : 8'd0;
+  assign advance_high_bank = entry_valid[!head] ? rotate(other_bank) : 8'd0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      held_low_bank <= 8'd0;
+      held_high_bank <= 8'd0;
+      take_would_lead <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      held_low_bank <= retire ? advance_low_bank : stay_low_bank;
+      held_high_bank <= retire ? advance_high_bank : stay_high_bank;
+      take_would_lead <= retire ? !entry_valid[!head] : !entry_valid[head];
+      taken <= accept;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    taken_bank_index <= beat_address[2:0];
+  end
 
   // BLOCK STATE
   assign entry_valid_next = (entry_valid & ~entry_retire) | entry_load;
@@ -143,6 +204,8 @@ module stream_writer (
   no_overflow: assert property (@(posedge clock) disable iff (!reset_n) !(accept && entry_valid[tail]));
   start_when_idle: assert property (@(posedge clock) disable iff (!reset_n) !(start && busy));
   grant_requested: assert property (@(posedge clock) disable iff (!reset_n)
-    !(low_granted && !low_valid) && !(high_granted && !high_valid));
+    !(low_granted && low_bank == '0) && !(high_granted && high_bank == '0));
+  bank_follows_head: assert property (@(posedge clock) disable iff (!reset_n)
+    low_bank == ((entry_valid[head] && !low_done) ? 8'd1 << entry_bank_index[head] : 8'd0));
 
 endmodule

@@ -502,16 +502,16 @@ module quad_tb;
     if (cfg_phase) axil_edge <= axil_edge + 1;
   end
 
-  // Quad registers, DECERR and strobe errors answer on the next cfg_clk edge, core-domain targets four
+  // Quad registers, DECERR and strobe errors answer on the next cfg_clk edge, core-domain targets six
   // edges on, also with SLVERR during a core reset
   function automatic longint response_latency(logic [15:0] address, logic [1:0] response, logic full_strobe);
     logic [15:0] word;
     word = address & 16'hFFFC;
     if (response != OKAY && response != SLVERR) return 1;
     if (response == SLVERR && !full_strobe) return 1;
-    if (word >= 16'h1000 && word < 16'h6000) return 4;
-    if (word == QUAD_LINK_ENABLE || word == QUAD_LINK_UP) return 4;
-    if (word >= QUAD_LINK_COUNT && word < QUAD_LINK_COUNT + 4 * LINKS) return 4;
+    if (word >= 16'h1000 && word < 16'h6000) return 6;
+    if (word == QUAD_LINK_ENABLE || word == QUAD_LINK_UP) return 6;
+    if (word >= QUAD_LINK_COUNT && word < QUAD_LINK_COUNT + 4 * LINKS) return 6;
     return 1;
   endfunction
 
@@ -604,6 +604,13 @@ module quad_tb;
   longint      nb_first_send_cycle [LINKS];
   logic        nb_was_up [LINKS];
 
+  // Last down of each link: log position, and the word that showed in its first cycle if the neighbor took it down
+  int          nb_down_events [LINKS];
+  longint      nb_down_cycle [LINKS];
+  int          nb_down_index [LINKS];
+  logic        nb_down_wire [LINKS];
+  logic [33:0] nb_down_word [LINKS];
+
   function automatic void initialize_neighbors();
     for (int k = 0; k < LINKS; k++) begin
       nb_credit[k] = 1'b0;
@@ -630,23 +637,39 @@ module quad_tb;
       nb_up_cycle[k] = 0;
       nb_first_send_cycle[k] = 0;
       nb_was_up[k] = 1'b0;
+      nb_down_events[k] = 0;
+      nb_down_cycle[k] = 0;
+      nb_down_index[k] = 0;
+      nb_down_wire[k] = 1'b0;
+      nb_down_word[k] = '0;
     end
   endfunction
 
   always @(posedge core_clk) begin
     for (int k = 0; k < LINKS; k++) begin
       bit up;
+      bit peer_down;
       int credits;
       up = armed && nb_up[k] && dut_link_up[k];
       nb_up[k] <= nb_enable[k];
       if (!armed) continue;
 
-      // The dut end sends no word and no credit while down, and grants four credits in cycles m + 1 to m + 4
-      if (dut_tx_valid[k] && !up) begin
+      // The dut end sends no word and no credit while down, and grants four credits in cycles m + 1 to m + 4.
+      // When the neighbor takes the link down, a word or credit loaded in the cycle before still shows in the
+      // first down cycle and is ignored here; with link_up low at the pin this quad took it down itself.
+      peer_down = !up && nb_was_up[k] && dut_link_up[k];
+      if (dut_tx_valid[k] && !up && !peer_down) begin
         fail($sformatf("link %0d: tx_valid while the link is down", k));
       end
-      if (dut_rx_credit[k] && !up) begin
+      if (dut_rx_credit[k] && !up && !peer_down) begin
         fail($sformatf("link %0d: rx_credit while the link is down", k));
+      end
+      if (!up && nb_was_up[k]) begin
+        nb_down_events[k]++;
+        nb_down_cycle[k] = cycle;
+        nb_down_index[k] = nb_log_count[k];
+        nb_down_wire[k] = dut_tx_valid[k] && peer_down;
+        nb_down_word[k] = {dut_tx_tag[k], dut_tx_data[k]};
       end
       if (up && !nb_was_up[k]) begin
         nb_up_events[k]++;
@@ -2428,13 +2451,14 @@ module quad_tb;
     return listing;
   endfunction
 
-  // Its first load-return pop must see its own load, not one left over from the old context
-  function automatic program_t after_switch_program(int tile);
+  // Its first load-return pop must see its own load, not one left over from the old context. The burst
+  // reads both sample pairs of SRAM A word sram_word.
+  function automatic program_t after_switch_program(int address, int sram_word);
     program_t listing;
     listing = empty_program();
-    listing[0] = step(load(HEAD, mac_region(tile) + 210), 0, 5);
+    listing[0] = step(load(HEAD, address), 0, 5);
     listing[1] = step(on_queue(op_ri(OP_ADD, TO_NORTH, 3, HEAD, 0), Q_LOAD, 1), 1, 5);
-    listing[2] = step(op_ri(OP_SETA, TO_NONE, 0, HEAD, 404), 2, 5);
+    listing[2] = step(op_ri(OP_SETA, TO_NONE, 0, HEAD, 2 * sram_word), 2, 5);
     listing[3] = step(op_ri(OP_SETB, TO_NONE, 0, HEAD, 4 * 136), 3, 5);
     listing[4] = step(op_ri(OP_MACZ, TO_NONE, 0, HEAD, 2), 4, 5);
     listing[5] = step(op_ri(OP_ACCR, TO_NORTH, 0, HEAD, accumulator_select(0, 0, 0)), 5, 5);
@@ -2444,6 +2468,74 @@ module quad_tb;
     listing[9] = at_state(halt(), 9, 5);
     return listing;
   endfunction
+
+  // LD, then LDA, then CTX after `gap` more cycles, with no slot popping the LD's data. The register entry
+  // reaches the head of the load-return queue before the SRAM entry, and after a gap of four or more it is
+  // there when CTX fires.
+  localparam int DRAIN_LOAD = 224;
+  localparam int DRAIN_WORD = 236;
+  localparam int DRAIN_OWN_LOAD = 244;
+
+  function automatic int drain_bank(int tile, bit contended);
+    return contended ? 0 : tile;
+  endfunction
+
+  function automatic program_t load_then_switch_program(int tile, int gap, bit contended);
+    program_t listing;
+    int state;
+    listing = empty_program();
+    listing[0] = step(load(HEAD, mac_region(tile) + DRAIN_LOAD + drain_bank(tile, contended)), 0, 6);
+    listing[1] = step(load_sram_offset(OP_LDA, HEAD, mac_region(tile) + DRAIN_WORD + drain_bank(tile, contended)), 1, 6);
+    state = 2;
+    for (int n = 0; n < gap; n++) begin
+      listing[state] = step(op_ri(OP_NOP, TO_NONE, 0, HEAD, 0), state, 6);
+      state++;
+    end
+    listing[state] = at_state(switch_context(6), state, 6);
+    return listing;
+  endfunction
+
+  // Two passes of every tile through LD, LDA and CTX, the first with each tile on banks of its own and no
+  // stream engine, the second with all four tiles on two shared banks under the reader
+  task automatic switch_drain();
+    int first [4];
+    int sink_first;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      bit contended;
+      contended = (pass == 1);
+      for (int t = 0; t < 4; t++) preload(mac_region(t) + DRAIN_LOAD, 24);
+      for (int t = 0; t < 4; t++) begin
+        int gap;
+        gap = contended ? 2 * t + 1 : 2 * t;
+        write_program(t, 5, load_then_switch_program(t, gap, contended));
+        write_program(t, 6, after_switch_program(mac_region(t) + DRAIN_OWN_LOAD + drain_bank(t, contended), (DRAIN_WORD + drain_bank(t, contended)) % 256));
+        first[t] = nb_log_count[t];
+      end
+      if (contended) begin
+        configure_reader(0, 2, 1024);
+        sink_stall_pct = 40;
+        sink_first = sink_count;
+        axi_write(READ_CONTROL, 32'h1);
+      end
+      for (int t = 0; t < 4; t++) start_tile(t, 5);
+      for (int t = 0; t < 4; t++) begin
+        void'(model_tile[t].run());
+        wait_halted(t);
+      end
+      cycles(20);
+      for (int t = 0; t < 4; t++) begin
+        check_tile_output(t, NORTH, t, first[t], $sformatf("switch with a register entry ahead of an LDA entry, %s", contended ? "under bank contention" : "banks free"));
+        check_idle_status(t, "after a switch with a register entry ahead of an LDA entry");
+        check_predicates(t, "after a switch with a register entry ahead of an LDA entry");
+      end
+      if (contended) begin
+        sink_stall_pct = 0;
+        wait_sink(sink_first + 1024);
+        check_read_beats(sink_first, 0, 2, 1024, "reader beside the switches");
+      end
+    end
+  endtask
 
   task automatic test_ordering();
     int first [LINKS];
@@ -2554,7 +2646,7 @@ module quad_tb;
     // Context switch with loads outstanding under the reader's contention
     for (int t = 0; t < 4; t++) begin
       write_program(t, 2, loads_then_switch_program(t));
-      write_program(t, 3, after_switch_program(t));
+      write_program(t, 3, after_switch_program(mac_region(t) + 210, 202));
       first[t] = nb_log_count[t];
     end
     for (int t = 0; t < 4; t++) start_tile(t, 2);
@@ -2569,6 +2661,9 @@ module quad_tb;
     end
     sink_stall_pct = 0;
     wait_sink(sink_first + 512);
+
+    // A register entry ahead of an LDA entry when CTX fires
+    switch_drain();
   endtask
 
   // RACE_WORD is in bank 6. Tile 0 stores to it, then loads it back and sends it north, and tile 1 loads it
@@ -2717,6 +2812,154 @@ module quad_tb;
     pulse_core_reset(4);
     for (int t = 0; t < 4; t++) model_tile[t].core_reset();
     race_after_reset(-567, "second race after a core reset");
+
+    // Link 1 going down under through traffic, by its neighbor and by LINK_ENABLE
+    link_down_forward();
+  endtask
+
+  // LINK DOWN WITH A THROUGH WORD WAITING
+  // Tile 0 forwards its north input east and tile 1 forwards its west input north, so the words of the
+  // neighbor on link 0 leave on link 1 beside tile 1's own relay of link 5. At full rate tile 1 holds a north
+  // credit and a through word waits at its west input in nearly every cycle, and link 1 goes down in one of
+  // them. A word caught in the output register must be held and sent first, and only the word on the wire
+  // in the first down cycle may be lost.
+  localparam int DOWN_FLOW_WORDS = 100;
+
+  typedef struct {
+    bit by_neighbor;
+    int offset;
+    int length;
+  } down_case_t;
+
+  task automatic link_down_forward();
+    down_case_t cases [$];
+    down_case_t c;
+    int wire_words;
+    int neighbor_downs;
+
+    // Routes and the relay
+    write_routes(0, model_tile[0].current_context, 32'h0000_3333, 32'h0);
+    write_routes(1, 0, 32'h0, 32'h1111_0000);
+    start_tile(1, 0);
+    for (int k = 0; k < LINKS; k++) begin
+      nb_stall_pct[k] = 0;
+      nb_gap_pct[k] = 0;
+    end
+
+    // Down cycle swept against the traffic
+    for (int n = 0; n < 8; n++) begin
+      c.by_neighbor = 1'b1;
+      c.offset = n;
+      c.length = 1 + (n * 3) % 8;
+      cases.push_back(c);
+    end
+    for (int n = 0; n < 4; n++) begin
+      c.by_neighbor = 1'b0;
+      c.offset = n;
+      c.length = 12 * (n % 2);
+      cases.push_back(c);
+    end
+
+    wire_words = 0;
+    neighbor_downs = 0;
+    foreach (cases[i]) begin
+      int first_index;
+      int first_sequence [2];
+      int downs;
+      string what;
+
+      c = cases[i];
+      what = c.by_neighbor ? $sformatf("link 1 down by its neighbor at offset %0d for %0d cycles", c.offset, c.length)
+                           : $sformatf("link 1 down by LINK_ENABLE at offset %0d, %0d cycles between the writes", c.offset, c.length);
+      first_index = nb_log_count[1];
+      first_sequence[0] = nb_send_count[0];
+      first_sequence[1] = nb_send_count[5];
+      send_flow(0, DOWN_FLOW_WORDS, 2'(i % 4));
+      send_flow(5, DOWN_FLOW_WORDS, 2'd0);
+      wait_logged(1, first_index + 16);
+      cycles(c.offset);
+      downs = nb_down_events[1];
+      if (c.by_neighbor) begin
+        nb_enable[1] = 1'b0;
+        cycles(c.length);
+        nb_enable[1] = 1'b1;
+      end else begin
+        enable_links(ALL_LINKS & ~9'h002);
+        cycles(c.length);
+        enable_links(ALL_LINKS);
+      end
+      wait_sent(0);
+      wait_sent(5);
+      wait_links_quiet(40);
+
+      check(nb_down_events[1] == downs + 1, $sformatf("%s: link went down %0d times", what, nb_down_events[1] - downs));
+      check(nb_down_index[1] > first_index && nb_down_cycle[1] - nb_log_cycle[1][nb_down_index[1] - 1] <= 2, $sformatf("%s: link 1 was not streaming when it went down", what));
+      check_down_flows(first_index, first_sequence, 2'(i % 4), c.by_neighbor, what);
+      if (c.by_neighbor) neighbor_downs++;
+      if (nb_down_wire[1]) wire_words++;
+    end
+    $display("link_enable: %0d of %0d downs by the neighbor caught a word on the wire", wire_words, neighbor_downs);
+    check(wire_words > 0, "no down by the neighbor caught a word on the wire");
+    stop_tile(1);
+  endtask
+
+  // The words of links 0 and 5 on link 1 from log index first_index, in order and never twice. At most one
+  // word is lost, the next one due from its source at the down. A down by the neighbor shows that word at
+  // the pins in its first cycle; by LINK_ENABLE it never shows.
+  task automatic check_down_flows(int first_index, int first_sequence [2], logic [1:0] through_tag, bit by_neighbor, string what);
+    int sources [2];
+    logic [1:0] tags [2];
+    int last [2];
+    int due [2];
+    int lost [$];
+    int lost_source [$];
+
+    sources = '{0, 5};
+    tags = '{through_tag, 2'd2};
+    for (int f = 0; f < 2; f++) begin
+      bit seen [LOG_DEPTH];
+      foreach (seen[n]) seen[n] = 1'b0;
+      last[f] = first_sequence[f] - 1;
+      due[f] = first_sequence[f];
+      for (int j = first_index; j < nb_log_count[1]; j++) begin
+        logic [33:0] w;
+        int sequence_number;
+        w = nb_log[1][j];
+        if (w[31:24] != 8'(8'h40 + sources[f])) continue;
+        sequence_number = int'(w[23:0]);
+        if (w[33:32] != tags[f]) begin
+          fail($sformatf("%s: word %0d from link %0d has tag %0d, expected %0d", what, sequence_number, sources[f], w[33:32], tags[f]));
+        end
+        if (sequence_number <= last[f]) begin
+          fail($sformatf("%s: word %0d from link %0d after word %0d", what, sequence_number, sources[f], last[f]));
+        end else if (sequence_number >= nb_send_next[sources[f]]) begin
+          fail($sformatf("%s: word %0d from link %0d was never sent", what, sequence_number, sources[f]));
+        end else begin
+          seen[sequence_number] = 1'b1;
+          last[f] = sequence_number;
+          if (j < nb_down_index[1]) due[f] = sequence_number + 1;
+        end
+      end
+      for (int n = first_sequence[f]; n < nb_send_next[sources[f]]; n++) begin
+        if (!seen[n]) begin
+          lost.push_back(n);
+          lost_source.push_back(f);
+        end
+      end
+    end
+
+    if (lost.size() > 1) begin
+      fail($sformatf("%s: %0d words lost, the first word %0d from link %0d", what, lost.size(), lost[0], sources[lost_source[0]]));
+    end else if (lost.size() == 1 && lost[0] != due[lost_source[0]]) begin
+      fail($sformatf("%s: word %0d from link %0d lost, but word %0d was the next due at the down", what, lost[0], sources[lost_source[0]], due[lost_source[0]]));
+    end else if (by_neighbor && nb_down_wire[1]) begin
+      if (lost.size() == 1) begin
+        check(nb_down_word[1][31:0] == flow_word(sources[lost_source[0]], lost[0]), $sformatf("%s: word 0x%08h on the wire at the down, but word %0d from link %0d lost", what, nb_down_word[1][31:0], lost[0], sources[lost_source[0]]));
+      end
+    end else if (by_neighbor) begin
+      check(lost.size() == 0, $sformatf("%s: word %0d from link %0d lost with no word on the wire", what, lost.size() > 0 ? lost[0] : 0, lost.size() > 0 ? sources[lost_source[0]] : 0));
+    end
+    $display("link_enable: %s: %0d word lost, %0s", what, lost.size(), !by_neighbor ? "the wire not seen at the pins" : nb_down_wire[1] ? "a word on the wire" : "no word on the wire");
   endtask
 
   // TEST: ONE CONFIGURATION WRITE ACTS ONCE

@@ -444,4 +444,84 @@ switch $design {
   }
 }
 
+# QUAD FENCES
+# Each configuration bus stage sits in the channel west of the tile whose cfg pins it drives, level with them
+# and below, clear of the link pins just above them.
+# Each link monitor takes the part of the strip next to its tile, beside that link's pins, and leaves the part
+# along the die edge to the port buffers. The place stage fills each fence with the cells of the instance it
+# is named after. The detailed placer keeps all other cells out of a fence, whatever its region type.
+if {$design eq "quad"} {
+  proc pin_box {inst pattern} {
+    lassign [$inst getOrigin] origin_x origin_y
+    set xs {}
+    set ys {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[regexp $pattern [$mterm getName]]} {
+        set box [$mterm getBBox]
+        lappend xs [um [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [um [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+
+  # Box corners snap inward to sites and rows, counted from the core's corner.
+  proc fence {name box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set site [expr {round(0.054 * $dbu)}]
+    set row [expr {round(0.27 * $dbu)}]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set x0 [expr {[$core xMin] + (($x0 - [$core xMin] + $site - 1) / $site) * $site}]
+    set y0 [expr {[$core yMin] + (($y0 - [$core yMin] + $row - 1) / $row) * $row}]
+    set x1 [expr {[$core xMin] + (($x1 - [$core xMin]) / $site) * $site}]
+    set y1 [expr {[$core yMin] + (($y1 - [$core yMin]) / $row) * $row}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    odb::dbGroup_create $region $name
+    utl::info FLW 6 [format "fence %s at (%.3f %.3f) (%.3f %.3f) um" $name [um $x0] [um $y0] [um $x1] [um $y1]]
+  }
+
+  set stage_room 10.0
+  set monitor_room 4.0
+  set monitor_depth 1.9
+  set east_monitor_width 4.9
+  set east_monitor_room 8.0
+
+  foreach {stage tile_name west_name} {u_cfg_stage1 u_tile1 u_tile0 u_cfg_stage2 u_tile3 u_tile2} {
+    set tile [$block findInst $tile_name]
+    set west [$block findInst $west_name]
+    set channel_x0 [expr {[um [[$west getBBox] xMax]] + $halo_x}]
+    set channel_x1 [expr {[um [[$tile getBBox] xMin]] - $halo_x}]
+    lassign [pin_box $tile {^cfg_}] - pins_y0 - pins_y1
+    fence $stage [list $channel_x0 [expr {$pins_y0 - $stage_room}] $channel_x1 [expr {$pins_y1 + 1.0}]]
+
+    # The core reset synchronizer sits below stage 1, about halfway between the reset pins of the memory
+    # tile and of tile 3, so that its output reaches both in one cycle.
+    if {$stage eq "u_cfg_stage1"} {
+      fence u_core_reset [list $channel_x0 [expr {$pins_y0 - $stage_room - 3.0}] $channel_x1 [expr {$pins_y0 - $stage_room}]]
+    }
+  }
+
+  foreach tile $tiles k {0 1 2 3} {
+    set box [$tile getBBox]
+    set north_edge [expr {[um [$box yMax]] + $halo_y}]
+    set south_edge [expr {[um [$box yMin]] - $halo_y}]
+    lassign [pin_box $tile {^north_}] pins_x0 - pins_x1 -
+    fence u_north_monitor$k [list [expr {$pins_x0 - $monitor_room}] $north_edge \
+      [expr {$pins_x1 + $monitor_room}] [expr {$north_edge + $monitor_depth}]]
+    lassign [pin_box $tile {^south_}] pins_x0 - pins_x1 -
+    fence u_south_monitor$k [list [expr {$pins_x0 - $monitor_room}] [expr {$south_edge - $monitor_depth}] \
+      [expr {$pins_x1 + $monitor_room}] $south_edge]
+  }
+
+  set tile [lindex $tiles end]
+  set east_edge [expr {[um [[$tile getBBox] xMax]] + $halo_x}]
+  lassign [pin_box $tile {^east_}] - pins_y0 - pins_y1
+  fence u_east_monitor [list $east_edge [expr {$pins_y0 - $east_monitor_room}] \
+    [expr {$east_edge + $east_monitor_width}] [expr {$pins_y1 + $east_monitor_room}]]
+}
+
 write_db $::env(OUTPUT_DB)

@@ -82,16 +82,18 @@ if {$::env(SCAN_STEP) eq "swap"} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # Items {name x y} in horizontal bands, each band walked the other way from the one before
-  proc serpentine {items band} {
+  # Items {name x y} in bands across the given axis, each band walked the other way from the one before
+  proc serpentine {items band across} {
+    set band_index [expr {$across eq "y" ? 2 : 1}]
+    set along_index [expr {$across eq "y" ? 1 : 2}]
     set rows [dict create]
-    foreach item [lsort -integer -index 2 $items] {
-      dict lappend rows [expr {[lindex $item 2] / $band}] $item
+    foreach item [lsort -integer -index $band_index $items] {
+      dict lappend rows [expr {[lindex $item $band_index] / $band}] $item
     }
     set ordered {}
     set reverse 0
     foreach row [lsort -integer [dict keys $rows]] {
-      set along [lsort -integer -index 1 [dict get $rows $row]]
+      set along [lsort -integer -index $along_index [dict get $rows $row]]
       if {$reverse} {
         set along [lreverse $along]
       }
@@ -110,6 +112,15 @@ if {$::env(SCAN_STEP) eq "swap"} {
     }
   }
   set band [expr {10 * [$block getDbUnitsPerMicron]}]
+
+  # A strip much wider than tall is walked in columns, so that no hop crosses the strip's length,
+  # since the quad's few top flops would otherwise be joined end to end along each band.
+  set die [$block getDieArea]
+  set across y
+  if {[$die dx] > 3 * [$die dy]} {
+    set across x
+    set band [expr {20 * [$block getDbUnitsPerMicron]}]
+  }
   set centres {}
   dict for {branch members} $branches {
     set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
@@ -117,8 +128,8 @@ if {$::env(SCAN_STEP) eq "swap"} {
     lappend centres [list $branch $x $y]
   }
   set sequence {}
-  foreach branch [serpentine $centres $band] {
-    foreach flop [serpentine [dict get $branches $branch] $band] {
+  foreach branch [serpentine $centres $band $across] {
+    foreach flop [serpentine [dict get $branches $branch] $band $across] {
       lappend sequence [list $branch $flop]
     }
   }
