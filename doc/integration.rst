@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The quad is a strip about 770 x 120 um that abuts identical quads on its north and south edges.
+The quad is a strip of 835.1 x 120.1 um that abuts identical quads on its north and south edges.
 Sixteen quads stack in one column, with the memory tile and the control pins at the west end.
 
 Abutment

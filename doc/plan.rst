@@ -252,8 +252,8 @@ The compute tile synthesized to about 31,000 cells against the plan's 24,000 and
 Widening the tiles alone would make the quad about 8 times as wide as it is tall, so we raised the partitions as well.
 
 Partitions are now 110.16 um tall (408 rows of 0.27 um), with 5 um strips along the north and south edges for port buffers and link monitors, so the quad is 120.16 um tall.
-From west to east: a 10 um strip, the memory tile (about 160 um), tiles 0 to 3 (about 137 um each) with 10 um channels between partitions, and a 10 um strip at the east end.
-That gives about 770 x 120 um, 6.4 times as wide as it is tall.
+From west to east: a 10 um strip, the memory tile (165.9 um), tiles 0 to 3 (152.3 um each) with 10 um channels between partitions, and a 10 um strip at the east end.
+That gives 835.1 x 120.1 um, 7.0 times as wide as it is tall, against the specification's 6.5 (placement 2).
 Top cells sit only in strips and channels.
 
 Partition outlines follow from 46% utilization (cells, taps and macros over the core).
@@ -276,7 +276,7 @@ The first estimate was:
      - 2,496 um2
 
 The floorplan stage sets the width from the synthesized area at the fixed height, with 9% allowed for lockup latches, the scan enable tree and repair buffers.
-Placement 2 gave cores of 15,100 um2 for the compute tile and 17,600 um2 for the memory tile (runs/place_2.rst).
+Placement 2 gave cores of 150.2 x 108.0 um for the compute tile and 163.7 x 108.0 um for the memory tile, at 43.1% and 45.5% (runs/place_2.rst).
 
 - Compute tile: data SRAMs at the east edge, A in the north half and B in the south half (R0 and MX), pins facing west to the MAC array, with the east link pins passing between them. The code SRAM stands on the south edge beside the trigger unit, pins toward it. The trigger unit, register file and router are central, each link queue sits at its own edge, and the memory port, configuration and scan pins are on the west edge.
 - Memory tile: banks in two rows of four along the north and south edges, each with a pin channel on its west side. Stream logic is at the west edge, tile ports at the east edge, arbiters and crossbar between the rows.

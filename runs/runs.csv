@@ -2,3 +2,6 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,
 place_1,2026-12-20,08e2463,compute_tile,place,-285.5,-36093,,0,,6642
 place_1,2026-12-20,08e2463,memory_tile,place,-40.0,-2137,,30,,8066
 place_1,2026-12-20,08e2463,quad,place,-551.7,-33674,,832,,
+place_2,2026-12-20,2d7c1ba,compute_tile,place,-5.9,-5.9,,0,,6986
+place_2,2026-12-20,2d7c1ba,memory_tile,place,1.4,0,,2,,8041
+place_2,2026-12-20,2d7c1ba,quad,place,76.4,0,,395,,
