@@ -67,7 +67,7 @@ With the synthesis settings that the flow now uses (``ABC_AREA = 1``, hierarchic
 
 Each column costs about 4,900 cells per tile.
 We set ``MAC_COLUMNS = 1``, the setting nearest 123,000.
-The quad stays about 17% over the planned size at synthesis, and about 22% (near 150,000 cells) as placed.
+The timing changes of placement 2 (registered queue heads, one-hot trigger matching, Booth multiplier) brought the compute tile to 34,198 cells, the memory tile to 13,518 and the top to 4,004, so the quad synthesizes to 154,314 cells, about 25% over the planned size.
 The excess is in the compute tile's flops, about 6,200 of them against the plan's 24,000 cells in all.
 The 16 instruction slots hold 1,024 bits and their decode flops beside them, the router's four input queues and four injection queues hold 48 entries of 34 bits, and the route tables of eight contexts and the 8-entry load-return queue of 64-bit words are flops too.
 Each of these is part of the function that the plan asks for, so we neither pad nor cut to reach the planned count.

@@ -52,6 +52,7 @@ Quad: the configuration bus crosses the strip through two register stages in the
   120.5 port u_tile3 u_tile3/east_peer_up
 
 The remaining overflow (395, most of it on M6 over tiles 0 and 1) is on the memory buses.
+The repeaters' output nets first took the repeaters' own names, which a Verilog netlist cannot hold, so the scan shift simulation could not read the quad; after renaming them the quad placed again with the same WNS, an overflow of 235, and all 44 chains shift.
 About 370 memory-bus pins exceed the 250 ps slew limit with the placement's average wire RC; they are expected to need M6 assigned at routing.
 
 Not checked in this run: hold, the fast corner, clock trees, routing, IR drop and the partitions' views after routing.

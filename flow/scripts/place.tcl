@@ -77,7 +77,8 @@ if {$design eq "quad"} {
   proc add_repeater {master name net load x y} {
     set block [ord::get_db_block]
     set repeater [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    # The net takes its own name, since Verilog netlists cannot hold a net and an instance of one name
+    set output [odb::dbNet_create $block "${name}_out"]
     $load disconnect
     $load connect $output
     [$repeater findITerm A] connect $net
