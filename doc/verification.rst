@@ -35,7 +35,7 @@ Checks of outputs start only after the first reset has acted, and every word of 
 Runs
 ----
 
-Each run is one ``+test`` value, about 10 ms to 1 s of simulation on the RTL and about 3.5 s for all ten together.
+Each run is one ``+test`` value, about 10 ms to 1 s of simulation on the RTL and about 4.9 s for all ten together.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +82,17 @@ Each run is one ``+test`` value, about 10 ms to 1 s of simulation on the RTL and
      - credit restart after a lone reset, and an enable without a reset; model counterexample ``link-send-down``
      - 10,300
    * - ``cfg_once``
-     - The stream writer started with a beat already waiting on ``s_axis``: the block lands at its base and ``WRITE_STATUS`` counts 8. One reader start sends its count once. Three beats with stride 0 leave the last one in memory.
+     - The stream writer started with a beat already waiting on ``s_axis``: the block lands at its base and ``WRITE_STATUS`` counts 8. One reader start sends its count once. Three beats with stride 0 leave the last one in memory. Then ``tile_rules`` (below) on all four tiles.
      - one configuration write acting twice
-     - 600
+     - 19,400
+
+The ``tile_rules`` case at the end of ``cfg_once`` checks trigger and queue rules that the other runs meet only in passing:
+
+* All sixteen registers are set to all ones and read back through operand a from the register file, across two context switches.
+* Slot 15 sends in the cycle after an ``LDA`` in slot 14. It holds no MAC instruction, so its word must leave exactly two cycles after the send of slot 13.
+* Eight loads fill the load-return queue, and ``STATUS`` must show an occupancy of 8. A slot then pops the head, a load fires in the next cycle and a send in the cycle after that. The popped entry is free from the cycle after the pop, so the pop's word and the send leave exactly two cycles apart. Every loaded word is checked, and the tiles end with an empty queue and four credits.
+* Tile 3 takes words from its east input by tag, tag 0 in slot 14 and tag 1 in slot 13.
+* Each tile sends thirteen tag 2 words east while its neighbor's west input is not popped. Four words fill the receiving queue and eight the injection queue, so exactly twelve sends fire until the receiver starts a relay from its west input with a tag check. All thirteen words must then arrive in order. The same is repeated towards the west, where tile 0's held-down west output stops after eight sends.
 
 The protocol models found six counterexamples, and we test the two that the base revision can meet with a legal configuration:
 
@@ -129,12 +137,12 @@ Where the specification leaves a choice, the bench takes the plainest reading an
 Results
 -------
 
-With the RTL as it stands, all ten runs pass, the ``switch_drain`` and ``link_down_forward`` cases included, in about 3.5 s of simulation together (``rtl_simulation_s`` from the sign-off's bench check).
+With the RTL as it stands, all ten runs pass, the ``switch_drain``, ``link_down_forward`` and ``tile_rules`` cases included, in about 4.9 s of simulation together (``rtl_simulation_s`` from the sign-off's bench check).
 In ``link_down_forward`` each of the twelve downs lost exactly one word, the one on the wire, and in all eight downs by the neighbor that word showed at the pins in the first down cycle.
 The figure is ``mac_rate`` 1.926 against the limit of 1.9 (``CYCLES`` 997 for 960 beats on every tile).
 In the ``banks`` run the reader's last beat leaves 47 cycles inside its bound at every bank.
 
-The mutation check of each level gives these figures. We repeated the quad level with the ``switch_drain`` and ``link_down_forward`` cases in place, and its figures did not change.
+The mutation check of each level gives these figures. The ``compute_tile`` figures are those after the tile's restructuring for timing, with the ``tile_rules`` case in place. The ``quad`` figures are also those after the restructuring, with every case in place. Its survivors are the router's output select of tile 1 for one route entry (``rtl/router.sv`` line 199), the B write of tile 3 during a burst (``rtl/data_memory.sv`` line 149) and the count of awaited loads in tile 0 (``rtl/load_store_unit.sv`` line 209).
 
 .. list-table::
    :header-rows: 1
@@ -145,16 +153,16 @@ The mutation check of each level gives these figures. We repeated the quad level
      - Survivors
    * - ``compute_tile``
      - 29 of 30
-     - 19 of 20
-     - 2, both below
+     - 16 of 20
+     - 5, one of them below
    * - ``memory_tile``
      - 30 of 30
      - 18 of 20 (one set aside)
      - 2, both below
    * - ``quad``
-     - 30 of 30 (one proved equivalent)
-     - 20 of 20
-     - none
+     - 29 of 30 (one proved equivalent)
+     - 18 of 20
+     - 3
 
 Running
 -------
@@ -171,12 +179,18 @@ Not checked
 * The exact cycle of ``s_axis_tready`` and of the reader's first beat after a start's select, and the tile port's credit cycles after reset, lie behind the configuration bridge or inside the quad and are not seen at the pins.
 * A new start during a context load or drain, which restarts it, is not exercised.
 
+Four ``compute_tile`` survivors are not yet answered:
+
+* ``rtl/load_store_unit.sv`` line 240, the head-filling flag of load-return entry 3 taken for an SRAM entry. It needs an ``LDA`` or ``LDB`` entry that arrives at entry 3 while it is the head, with a register pop waiting behind it.
+* ``rtl/trigger_unit.sv`` line 571, the reset of the R stage's valid lost. It needs a core reset while the tile issues, with no effect of an instruction in flight shown after the reset.
+* ``rtl/data_memory.sv`` line 149, a load into B written while the burst reads B. It needs an ``LDB`` that returns during a burst into a word that the burst does not read.
+* ``rtl/trigger_unit.sv`` line 351, the reservation count of the west injection queue not lowered by a pop alone. The west fills of ``tile_rules`` on tiles 1 to 3, with exactly twelve sends before the relay starts and all thirteen words delivered after it, pass with this change, so we have not yet found what it breaks at the pins.
+
 Mutants not caught
 ------------------
 
 These survivors of the mutation check change only what never reaches a pin or what the specification leaves free, so no test written from the specification catches them.
 
-* ``compute_tile``, ``rtl/tile_config.sv`` line 239, bit 42 of the current route table stuck at 1. The bit is in the west input's entry for tag 2. The mutants of this level sit in tile 0, whose west link the quad holds down, so its west input never holds a word to route.
 * ``compute_tile``, ``rtl/injection_queue.sv`` line 72, the entry load of the west injection queue taken without its write. The entries are rewritten while the queue waits, but tile 0's west output never sends, so no entry reaches a pin. The queue's count of free entries, which the ``hazards`` run does see, is not affected.
 * ``memory_tile``, ``rtl/bank_arbiter.sv`` line 24, the round-robin pointer of bank 3 also updated in a cycle without a grant. After an idle cycle the bank starts again from tile port 0, as after reset. While any requester waits the bank grants every cycle and the pointer moves as before, so the wait bound of five other grants still holds, and which requester goes first is free.
 * ``memory_tile``, ``rtl/stream_reader.sv`` line 137, the reset of the reader's low-word flag inverted. The low word of a beat then keeps arbitrating after its grant until the high word is granted, and the beat carries the low word as read at its last grant. A write by another requester would have to land between the two grants to show this, and the order of those grants is free. The extra requests slow a beat only when both of its banks are busy, by an amount that depends on that free order, and we found no bound in the specification that they break.

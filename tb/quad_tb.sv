@@ -2997,6 +2997,256 @@ module quad_tb;
     for (int n = 0; n < 3; n++) beats.push_back(random_beat());
     stream_write(900, 0, beats);
     stream_check(900, 2, 1, "three beats to one word");
+
+    tile_rules();
+  endtask
+
+  // TEST: TILE RULES
+  localparam int REGISTER_FILL_CONTEXT = 0;
+  localparam int REGISTER_READ_CONTEXT = 1;
+  localparam int REGISTER_LAST_CONTEXT = 2;
+  localparam int SRAM_LOAD_CONTEXT = 3;
+  localparam int RETURN_FULL_CONTEXT = 4;
+  localparam int EAST_TAG_CONTEXT = 5;
+  localparam int EAST_FILL_CONTEXT = 6;
+  localparam int WEST_FILL_CONTEXT = 7;
+  localparam int FILL_SENDS = 13;
+
+  // Registers 0 to 14 set to all ones
+  function automatic program_t register_fill_program();
+    program_t listing;
+    listing = empty_program();
+    for (int r = 0; r < 15; r++) listing[r] = step(op_ri(OP_ADD, TO_REGISTER, r, HEAD, -1), r, 8);
+    listing[15] = at_state(switch_context(REGISTER_READ_CONTEXT), 15, 8);
+    return listing;
+  endfunction
+
+  // Register 15 set, registers 0 to 13 sent through operand a
+  function automatic program_t register_read_program();
+    program_t listing;
+    listing = empty_program();
+    listing[0] = step(op_ri(OP_ADD, TO_REGISTER, 15, HEAD, -1), 0, 8);
+    for (int s = 1; s < 15; s++) listing[s] = step(op_ri(OP_XOR, TO_NORTH, s % 4, s - 1, s), s, 8);
+    listing[15] = at_state(switch_context(REGISTER_LAST_CONTEXT), 15, 8);
+    return listing;
+  endfunction
+
+  function automatic program_t register_last_program();
+    program_t listing;
+    listing = empty_program();
+    listing[0] = step(op_ri(OP_XOR, TO_NORTH, 2, 14, 14), 0, 4);
+    listing[1] = step(op_ri(OP_XOR, TO_NORTH, 3, 15, 15), 1, 4);
+    listing[2] = at_state(halt(), 2, 4);
+    return listing;
+  endfunction
+
+  // Slot 15 holds no MAC instruction, so an outstanding LDA must not hold it back: its send leaves two
+  // cycles after the send of slot 13
+  function automatic program_t sram_load_program(int tile);
+    program_t listing;
+    listing = empty_program();
+    listing[0] = at_state(halt(), 3, 2);
+    listing[13] = step(op_ri(OP_ADD, TO_NORTH, 0, HEAD, 16'h513), 0, 2);
+    listing[14] = step(load_sram_offset(OP_LDA, HEAD, 64 + 8 * tile), 1, 2);
+    listing[15] = step(op_ri(OP_ADD, TO_NORTH, 1, HEAD, 16'h515), 2, 2);
+    return listing;
+  endfunction
+
+  // Eight loads fill the load-return queue. After the go word on the south input, slot 2 pops the head,
+  // slot 3 loads in the next cycle and slot 4 sends in the cycle after that, then slot 5 drains the queue.
+  function automatic program_t return_full_program(int address);
+    program_t listing;
+    listing = empty_program();
+    listing[0] = when(on_queue(load(HEAD, 0), Q_NORTH, 1), 8'h80, 8'h00);
+    listing[1] = then_set(when(on_queue(op_ri(OP_ADD, TO_NONE, 0, HEAD, 0), Q_SOUTH, 1), 8'h80, 8'h00), 7, 1);
+    listing[2] = when(step(on_queue(op_ri(OP_ADD, TO_NORTH, 0, HEAD, 16'h100), Q_LOAD, 1), 0, 2), 8'h80, 8'h80);
+    listing[3] = when(step(load(HEAD, address), 1, 2), 8'h80, 8'h80);
+    listing[4] = when(step(op_ri(OP_ADD, TO_NORTH, 1, HEAD, 16'h200), 2, 2), 8'h80, 8'h80);
+    listing[5] = when(at_state(on_queue(op_ri(OP_ADD, TO_NORTH, 2, HEAD, 0), Q_LOAD, 1), 3, 2), 8'h80, 8'h80);
+    return listing;
+  endfunction
+
+  // Slot 14 takes the east input's tag 0 words and slot 13 its tag 1 words
+  function automatic program_t east_tag_program();
+    program_t listing;
+    listing = empty_program();
+    listing[13] = on_queue(op_ri(OP_SUB, TO_NORTH, 1, HEAD, 16'h313), Q_EAST, 1, 1);
+    listing[14] = on_queue(op_ri(OP_ADD, TO_NORTH, 0, HEAD, 16'h314), Q_EAST, 1, 0);
+    return listing;
+  endfunction
+
+  // Thirteen tag 2 sends to one output, then, after the go word on the south input, a relay from the
+  // opposite input to north
+  function automatic program_t fill_program(logic [2:0] output_side, logic [2:0] input_queue, int tile);
+    program_t listing;
+    listing = empty_program();
+    for (int s = 0; s < FILL_SENDS; s++) begin
+      listing[s] = step(op_ri(OP_ADD, output_side, 2, HEAD, 16 * tile + s), s, 7);
+    end
+    listing[14] = then_set(when(on_queue(op_ri(OP_ADD, TO_NONE, 0, HEAD, 0), Q_SOUTH, 1), 8'h80, 8'h00), 7, 1);
+    listing[15] = when(on_queue(op_ri(OP_XOR, TO_NORTH, 1, HEAD, 16'h0A5A), input_queue, 1, 2), 8'h80, 8'h80);
+    return listing;
+  endfunction
+
+  // Gap between two words on one link
+  task automatic check_gap(int link, int first_index, int expected, string what);
+    longint gap;
+    if (nb_log_count[link] < first_index + 2) return;
+    gap = nb_log_cycle[link][first_index + 1] - nb_log_cycle[link][first_index];
+    check(gap == expected, $sformatf("%s: words on link %0d %0d cycles apart, expected %0d", what, link, gap, expected));
+  endtask
+
+  task automatic check_fill_state(int tile, int sends, string what);
+    logic [31:0] status;
+    read_status(tile, status);
+    check(status[15:8] == ring_value(sends, 7), $sformatf("%s: tile %0d predicates 0x%02h, expected 0x%02h (%0d sends fired)", what, tile, status[15:8], ring_value(sends, 7), sends));
+  endtask
+
+  // Moves the model's words on one side of each sender into its neighbor's opposite input
+  task automatic pass_model_words(int from_side, int to_side, int first_sender, int last_sender, int step_to);
+    for (int t = first_sender; t <= last_sender; t++) begin
+      link_word_t words [$];
+      model_tile[t].take_outputs(from_side, words);
+      foreach (words[n]) model_tile[t + step_to].push_input(to_side, words[n].tag, words[n].data);
+    end
+  endtask
+
+  task automatic send_go(int tile);
+    send_word(4 + tile, 2'd0, 32'h60);
+    model_tile[tile].push_input(SOUTH, 2'd0, 32'h60);
+  endtask
+
+  task automatic tile_rules();
+    int first [LINKS];
+    logic [31:0] status;
+
+    enable_links(ALL_LINKS);
+    wait_links_up(ALL_LINKS);
+    preload(0, 256);
+
+    // All ones in every register, read through operand a
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, REGISTER_FILL_CONTEXT, register_fill_program());
+      write_program(t, REGISTER_READ_CONTEXT, register_read_program());
+      write_program(t, REGISTER_LAST_CONTEXT, register_last_program());
+      first[t] = nb_log_count[t];
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, REGISTER_FILL_CONTEXT);
+    for (int t = 0; t < 4; t++) begin
+      void'(model_tile[t].run());
+      check(model_tile[t].halted, "model: register program did not halt");
+      wait_halted(t);
+    end
+    cycles(20);
+    for (int t = 0; t < 4; t++) check_tile_output(t, NORTH, t, first[t], "all-ones registers through operand a");
+
+    // A slot after an LDA that waits for no load
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, SRAM_LOAD_CONTEXT, sram_load_program(t));
+      first[t] = nb_log_count[t];
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, SRAM_LOAD_CONTEXT);
+    for (int t = 0; t < 4; t++) begin
+      void'(model_tile[t].run());
+      wait_halted(t);
+    end
+    cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      check_tile_output(t, NORTH, t, first[t], "slot 15 beside an outstanding LDA");
+      check_gap(t, first[t], 2, "slot 15 beside an outstanding LDA");
+    end
+
+    // Ninth load in the cycle after a pop from a full load-return queue
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, RETURN_FULL_CONTEXT, return_full_program(32 * t + 17));
+      first[t] = nb_log_count[t];
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, RETURN_FULL_CONTEXT);
+    for (int t = 0; t < 4; t++) begin
+      for (int n = 0; n < LOAD_RETURN_DEPTH; n++) begin
+        logic [31:0] address;
+        address = 32'(32 * t + 3 * n + 1);
+        send_word(t, 2'd0, address);
+        model_tile[t].push_input(NORTH, 2'd0, address);
+      end
+    end
+    cycles(150);
+    for (int t = 0; t < 4; t++) begin
+      read_status(t, status);
+      check(status[19:16] == LOAD_RETURN_DEPTH, $sformatf("tile %0d load-return occupancy %0d with eight loads returned, expected 8", t, status[19:16]));
+      send_go(t);
+    end
+    run_models();
+    for (int t = 0; t < 4; t++) wait_logged(t, first[t] + 2 + LOAD_RETURN_DEPTH);
+    cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      stop_tile(t);
+      check_tile_output(t, NORTH, t, first[t], "ninth load after a pop from a full queue");
+      check_gap(t, first[t], 2, "ninth load after a pop from a full queue");
+      check_idle_status(t, "after the full load-return queue");
+    end
+
+    // Tag 0 on the east input, taken by slot 14
+    write_program(3, EAST_TAG_CONTEXT, east_tag_program());
+    first[3] = nb_log_count[3];
+    start_tile(3, EAST_TAG_CONTEXT);
+    for (int n = 0; n < 12; n++) begin
+      logic [31:0] data;
+      logic [1:0] tag;
+      data = bench_random();
+      tag = 2'((n % 3) == 1);
+      send_word(EAST_LINK, tag, data);
+      model_tile[3].push_input(EAST, tag, data);
+    end
+    wait_sent(EAST_LINK);
+    run_models();
+    wait_logged(3, first[3] + 12);
+    cycles(20);
+    stop_tile(3);
+    check_tile_output(3, NORTH, 3, first[3], "east input by tag in slots 13 and 14");
+
+    // East injection queues filled behind idle west inputs: four words in the receiver's queue and eight
+    // in the injection queue, so the thirteenth send waits
+    first[EAST_LINK] = nb_log_count[EAST_LINK];
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, EAST_FILL_CONTEXT, fill_program(TO_EAST, Q_WEST, t));
+      first[t] = nb_log_count[t];
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, EAST_FILL_CONTEXT);
+    cycles(150);
+    for (int t = 0; t < 3; t++) check_fill_state(t, FILL_SENDS - 1, "east output with no credits");
+    check_fill_state(3, FILL_SENDS, "east boundary output");
+    run_models();
+    pass_model_words(EAST, WEST, 0, 2, 1);
+    for (int t = 0; t < 4; t++) send_go(t);
+    run_models();
+    for (int t = 1; t < 4; t++) wait_logged(t, first[t] + FILL_SENDS);
+    cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      stop_tile(t);
+      check_tile_output(t, NORTH, t, first[t], "west input relay after a full east injection queue");
+    end
+    check_tile_output(3, EAST, EAST_LINK, first[EAST_LINK], "east boundary sends");
+
+    // The same towards the west; tile 0's west link is down, so its queue holds eight and its ninth waits
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, WEST_FILL_CONTEXT, fill_program(TO_WEST, Q_EAST, t));
+      first[t] = nb_log_count[t];
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, WEST_FILL_CONTEXT);
+    cycles(150);
+    check_fill_state(0, INJECT_QUEUE_DEPTH, "west output held down");
+    for (int t = 1; t < 4; t++) check_fill_state(t, FILL_SENDS - 1, "west output with no credits");
+    run_models();
+    pass_model_words(WEST, EAST, 1, 3, -1);
+    for (int t = 0; t < 4; t++) send_go(t);
+    run_models();
+    for (int t = 0; t < 3; t++) wait_logged(t, first[t] + FILL_SENDS);
+    cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      stop_tile(t);
+      check_tile_output(t, NORTH, t, first[t], "east input relay after a full west injection queue");
+    end
   endtask
 
   // MAIN
