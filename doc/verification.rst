@@ -194,3 +194,13 @@ These survivors of the mutation check change only what never reaches a pin or wh
 * ``compute_tile``, ``rtl/injection_queue.sv`` line 72, the entry load of the west injection queue taken without its write. The entries are rewritten while the queue waits, but tile 0's west output never sends, so no entry reaches a pin. The queue's count of free entries, which the ``hazards`` run does see, is not affected.
 * ``memory_tile``, ``rtl/bank_arbiter.sv`` line 24, the round-robin pointer of bank 3 also updated in a cycle without a grant. After an idle cycle the bank starts again from tile port 0, as after reset. While any requester waits the bank grants every cycle and the pointer moves as before, so the wait bound of five other grants still holds, and which requester goes first is free.
 * ``memory_tile``, ``rtl/stream_reader.sv`` line 137, the reset of the reader's low-word flag inverted. The low word of a beat then keeps arbitrating after its grant until the high word is granted, and the beat carries the low word as read at its last grant. A write by another requester would have to land between the two grants to show this, and the order of those grants is free. The extra requests slow a beat only when both of its banks are busy, by an amount that depends on that free order, and we found no bound in the specification that they break.
+
+Cases from the second review without a bench case
+-------------------------------------------------
+
+These rules of the specification come from the second review of the plan and have no directed test yet:
+
+- an ``ST`` (or another instruction that writes no result) whose ``destination`` names an output must not reserve an injection entry, so that output must keep sending
+- the current context and its route table change when the copy of a switch starts, so a through word that reaches a queue head during the drain follows the old table
+- a ``MACB`` that fires in the cycle after ``SETA`` or ``SETB`` starts from the new counter
+

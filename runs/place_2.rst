@@ -56,3 +56,5 @@ The repeaters' output nets first took the repeaters' own names, which a Verilog 
 About 370 memory-bus pins exceed the 250 ps slew limit with the placement's average wire RC; they are expected to need M6 assigned at routing.
 
 Not checked in this run: hold, the fast corner, clock trees, routing, IR drop and the partitions' views after routing.
+
+The pictures are written by the flow's picture stage (`make picture-LEVEL`) and reduced to 32 colours for the repository.
