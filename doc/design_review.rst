@@ -97,7 +97,7 @@ The reviewer saw only the requirements, the plan and the specification.
    * - ``ST`` with ``destination`` = 4: one reading reserves a north injection entry that W never fills, so the output stops behind it.
      - serious
      - For instructions that write no result the trigger and the pending rules take ``destination`` as 0.
-     - open: no bench case yet
+     - ``cfg_once`` (tile rules)
    * - The first access after a core reset could end with SLVERR where the specification promised OKAY, because the cycle in which the bridge decides was not given.
      - serious
      - The specification gives the decision cycle and derives the first access that acts from it.
@@ -117,7 +117,7 @@ The reviewer saw only the requirements, the plan and the specification.
    * - The cycle in which the current context and its route table change during a switch was not given, nor when the predicates are cleared.
      - serious
      - Both change when the copy starts, after every instruction in flight has written; through routing goes on under the old table during the drain.
-     - open: no bench case yet
+     - ``cfg_once`` (tile rules)
    * - The plan still gave 98 um partitions and a 27 um M8 pitch that the new height is not a multiple of.
      - serious
      - The plan derives the 110.16 um height from the synthesized area and the aspect ratio, and the assumed M8 pitch is a quarter of the quad's height.
@@ -129,7 +129,7 @@ The reviewer saw only the requirements, the plan and the specification.
    * - ``SETA`` followed at once by ``MACB``: the cycle in which the counter is written was not given.
      - serious
      - The counters are written at the end of R, so a ``MACB`` in the next cycle starts from the new value.
-     - open: no bench case yet
+     - ``cfg_once`` (tile rules)
    * - The plan's pipeline gave a first accumulation in cycle 4 against the specification's 6, and the size excess was given before placement only.
      - minor
      - The plan gives the MAC engine's own stages, the minimum burst of 114 beats and the excess as placed.

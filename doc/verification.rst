@@ -84,7 +84,7 @@ Each run is one ``+test`` value, about 10 ms to 1 s of simulation on the RTL and
    * - ``cfg_once``
      - The stream writer started with a beat already waiting on ``s_axis``: the block lands at its base and ``WRITE_STATUS`` counts 8. One reader start sends its count once. Three beats with stride 0 leave the last one in memory. Then ``tile_rules`` (below) on all four tiles.
      - one configuration write acting twice
-     - 19,400
+     - 27,800
 
 The ``tile_rules`` case at the end of ``cfg_once`` checks trigger and queue rules that the other runs meet only in passing:
 
@@ -93,6 +93,9 @@ The ``tile_rules`` case at the end of ``cfg_once`` checks trigger and queue rule
 * Eight loads fill the load-return queue, and ``STATUS`` must show an occupancy of 8. A slot then pops the head, a load fires in the next cycle and a send in the cycle after that. The popped entry is free from the cycle after the pop, so the pop's word and the send leave exactly two cycles apart. Every loaded word is checked, and the tiles end with an empty queue and four credits.
 * Tile 3 takes words from its east input by tag, tag 0 in slot 14 and tag 1 in slot 13.
 * Each tile sends thirteen tag 2 words east while its neighbor's west input is not popped. Four words fill the receiving queue and eight the injection queue, so exactly twelve sends fire until the receiver starts a relay from its west input with a tag check. All thirteen words must then arrive in order. The same is repeated towards the west, where tile 0's held-down west output stops after eight sends.
+* Each tile sends four words north while its north neighbor frees nothing, so the north output has no credits left. Ten ``ST`` instructions whose ``destination`` is 4 (north output) then fire. They write no result, so they must reserve no injection entry, and a fifth send to north must still fire: the tile must reach its ``HALT`` with exactly four words delivered. Once the neighbor frees its queue again, the fifth word must arrive, and no other word.
+* ``SETB`` and ``SETA`` set both counters, and ``MACZ`` fires in the cycle after ``SETA``. After the burst, ``SETB`` sets a coefficient counter that differs from the one that the burst left, and ``MACB`` fires in the cycle after it. Both bursts run on data loaded into SRAMs A and B by the same program. ``ACCR`` reads of both rows must match the model, so each burst must start from the counter written in the cycle before.
+* Tiles 1 to 3 load from bank 0 for as long as they run. Tile 0 fires eight loads from bank 0, sends a tag 1 word east and switches context in the next cycle, so the drain lasts until its last contended load returns. Tile 1 routes the word back west, and it reaches tile 0's east input head during the drain, where the old context's table routes it north and the new one south. It must leave north. The new context then sends a second tag 1 word the same way, which must leave south. The word of the drain leaves 34 cycles before the word of the new context, so it waits at the head about six cycles before the copy starts.
 
 The protocol models found six counterexamples, and we test the two that the base revision can meet with a legal configuration:
 
@@ -198,9 +201,5 @@ These survivors of the mutation check change only what never reaches a pin or wh
 Cases from the second review without a bench case
 -------------------------------------------------
 
-These rules of the specification come from the second review of the plan and have no directed test yet:
-
-- an ``ST`` (or another instruction that writes no result) whose ``destination`` names an output must not reserve an injection entry, so that output must keep sending
-- the current context and its route table change when the copy of a switch starts, so a through word that reaches a queue head during the drain follows the old table
-- a ``MACB`` that fires in the cycle after ``SETA`` or ``SETB`` starts from the new counter
+Every rule of the specification from the second review of the plan now has a directed case in ``tile_rules``.
 

@@ -3088,6 +3088,86 @@ module quad_tb;
     return listing;
   endfunction
 
+  // Four sends take the north credits, ten stores that name the north output fire with none left, and
+  // a fifth send follows
+  localparam int NORTH_STORE_CONTEXT = 1;
+  localparam int NORTH_STORES = 10;
+
+  function automatic program_t north_store_program(int tile);
+    program_t listing;
+    instruction_t north_store;
+    listing = empty_program();
+    for (int s = 0; s < 4; s++) listing[s] = step(op_ri(OP_ADD, TO_NORTH, 0, HEAD, 16'h400 + 16 * tile + s), s, 8);
+    for (int n = 0; n < NORTH_STORES; n++) begin
+      north_store = store(HEAD, 1920 + 16 * tile + n, 1, 2);
+      north_store.destination = TO_NORTH;
+      listing[4 + n] = step(north_store, 4 + n, 8);
+    end
+    listing[14] = step(op_ri(OP_ADD, TO_NORTH, 1, HEAD, 16'h4F0 + tile), 14, 8);
+    listing[15] = at_state(halt(), 15, 8);
+    return listing;
+  endfunction
+
+  // MACZ in the cycle after SETA and MACB in the cycle after SETB, each with a counter that differs from
+  // the one left before
+  localparam int MAC_SET_CONTEXT = 2;
+
+  function automatic program_t mac_set_program();
+    program_t listing;
+    listing = empty_program();
+    listing[0] = step(load_sram_offset(OP_LDA, HEAD, 1), 0, 8);
+    listing[1] = step(load_sram_offset(OP_LDA, HEAD, 2), 1, 8);
+    listing[2] = step(load_sram_offset(OP_LDB, HEAD, 8), 2, 8);
+    listing[3] = step(load_sram_offset(OP_LDB, HEAD, 9), 3, 8);
+    listing[4] = step(load(HEAD, 0), 4, 8);
+    listing[5] = step(on_queue(op_ri(OP_ADD, TO_NONE, 0, HEAD, 0), Q_LOAD, 1), 5, 8);
+    listing[6] = step(op_ri(OP_SETB, TO_NONE, 0, HEAD, 33), 6, 8);
+    listing[7] = step(op_ri(OP_SETA, TO_NONE, 0, HEAD, 3), 7, 8);
+    listing[8] = step(op_ri(OP_MACZ, TO_NONE, 0, HEAD, 1), 8, 8);
+    listing[9] = step(op_ri(OP_SETB, TO_NONE, 0, HEAD, 37), 9, 8);
+    listing[10] = step(op_ri(OP_MACB, TO_NONE, 0, HEAD, 1), 10, 8);
+    for (int n = 0; n < 4; n++) begin
+      listing[11 + n] = step(op_ri(OP_ACCR, TO_NORTH, 3, HEAD, accumulator_select(n % 2, n < 2 ? 0 : MAC_COLUMNS - 1, n < 2 ? 0 : 8)), 11 + n, 8);
+    end
+    listing[15] = at_state(halt(), 15, 8);
+    return listing;
+  endfunction
+
+  // Tile 0 sends a tag 1 word east and switches context with eight loads out on a contended bank. Tile 1
+  // turns the word back west, so it reaches tile 0's east input head during the drain, where the old
+  // table routes it north. The new context sends a second word, which the new table routes south.
+  localparam int ROUTE_OLD_CONTEXT = 3;
+  localparam int ROUTE_NEW_CONTEXT = 4;
+  localparam int LOAD_LOOP_CONTEXT = 5;
+  localparam int DRAIN_THROUGH_WORD = 'hD21;
+  localparam int COPY_THROUGH_WORD = 'hD22;
+
+  function automatic program_t route_old_program();
+    program_t listing;
+    listing = empty_program();
+    for (int n = 0; n < LOAD_RETURN_DEPTH; n++) listing[n] = step(load(HEAD, 8 * (48 + n)), n, 5);
+    listing[8] = step(op_ri(OP_ADD, TO_EAST, 1, HEAD, DRAIN_THROUGH_WORD), 8, 5);
+    listing[9] = at_state(switch_context(ROUTE_NEW_CONTEXT), 9, 5);
+    return listing;
+  endfunction
+
+  function automatic program_t route_new_program();
+    program_t listing;
+    listing = empty_program();
+    listing[0] = step(op_ri(OP_ADD, TO_EAST, 1, HEAD, COPY_THROUGH_WORD), 0, 1);
+    listing[1] = at_state(halt(), 1, 1);
+    return listing;
+  endfunction
+
+  // Loads from bank 0 for as long as the tile runs
+  function automatic program_t load_loop_program(int tile);
+    program_t listing;
+    listing = empty_program();
+    listing[0] = load(HEAD, 8 * (32 + tile));
+    listing[1] = on_queue(op_ri(OP_ADD, TO_NONE, 0, HEAD, 0), Q_LOAD, 1);
+    return listing;
+  endfunction
+
   // Gap between two words on one link
   task automatic check_gap(int link, int first_index, int expected, string what);
     longint gap;
@@ -3247,6 +3327,68 @@ module quad_tb;
       stop_tile(t);
       check_tile_output(t, NORTH, t, first[t], "east input relay after a full west injection queue");
     end
+
+    // Stores naming the north output while north has no credits
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, NORTH_STORE_CONTEXT, north_store_program(t));
+      first[t] = nb_log_count[t];
+      nb_stall_pct[t] = 100;
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, NORTH_STORE_CONTEXT);
+    for (int t = 0; t < 4; t++) begin
+      void'(model_tile[t].run());
+      wait_halted(t);
+    end
+    cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      check(nb_log_count[t] == first[t] + 4, $sformatf("tile %0d sent %0d north words with the neighbor full, expected 4", t, nb_log_count[t] - first[t]));
+      nb_stall_pct[t] = 0;
+    end
+    for (int t = 0; t < 4; t++) wait_logged(t, first[t] + 5);
+    cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      check_tile_output(t, NORTH, t, first[t], "north send after stores that name the north output");
+      check_idle_status(t, "after stores that name the north output");
+    end
+
+    // MACZ right after SETA, MACB right after SETB
+    for (int t = 0; t < 4; t++) begin
+      write_program(t, MAC_SET_CONTEXT, mac_set_program());
+      first[t] = nb_log_count[t];
+    end
+    for (int t = 0; t < 4; t++) start_tile(t, MAC_SET_CONTEXT);
+    for (int t = 0; t < 4; t++) begin
+      void'(model_tile[t].run());
+      wait_halted(t);
+    end
+    cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      check_tile_output(t, NORTH, t, first[t], "MACZ after SETA and MACB after SETB");
+      check_idle_status(t, "after MACZ after SETA and MACB after SETB");
+    end
+
+    // Route table across the drain of a switch
+    write_program(0, ROUTE_OLD_CONTEXT, route_old_program());
+    write_program(0, ROUTE_NEW_CONTEXT, route_new_program());
+    write_routes(0, ROUTE_OLD_CONTEXT, 32'h0, with_route(32'h0, 1'b0, 1, ROUTE_NORTH));
+    write_routes(0, ROUTE_NEW_CONTEXT, 32'h0, with_route(32'h0, 1'b0, 1, ROUTE_SOUTH));
+    write_routes(1, LOAD_LOOP_CONTEXT, 32'h0, with_route(32'h0, 1'b1, 1, ROUTE_WEST));
+    for (int t = 1; t < 4; t++) write_program(t, LOAD_LOOP_CONTEXT, load_loop_program(t));
+    first[0] = nb_log_count[0];
+    first[4] = nb_log_count[4];
+    for (int t = 1; t < 4; t++) start_tile(t, LOAD_LOOP_CONTEXT);
+    cycles(20);
+    start_tile(0, ROUTE_OLD_CONTEXT);
+    wait_halted(0);
+    wait_logged(4, first[4] + 1);
+    cycles(20);
+    for (int t = 0; t < 4; t++) stop_tile(t);
+    check(nb_log_count[0] == first[0] + 1 && nb_log[0][first[0]] == {2'd1, 32'(DRAIN_THROUGH_WORD)}, "through word at a queue head during the drain did not follow the old route north alone");
+    check(nb_log_count[4] == first[4] + 1 && nb_log[4][first[4]] == {2'd1, 32'(COPY_THROUGH_WORD)}, "through word after the copy did not follow the new route south alone");
+    if (nb_log_count[0] > first[0] && nb_log_count[4] > first[4]) begin
+      $display("cfg_once: drain word north %0d cycles before the copy word south", nb_log_cycle[4][first[4]] - nb_log_cycle[0][first[0]]);
+    end
+    check_idle_status(0, "after the route switch under bank contention");
   endtask
 
   // MAIN
