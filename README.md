@@ -10,7 +10,7 @@ The placed compute tile: data SRAMs A and B at the east edge, the code SRAM on t
 
 ## Targets and results
 
-Placement figures are from commit `2d7c1ba` (placement 2, `runs/place_2.rst`; the quad's overflow from its rerun at `8e8e0d9`), and testbench and mutant figures from commit `576e4df`. Every run is recorded in [runs/](runs/).
+Placement figures are from commit `2d7c1ba` (placement 2, `runs/place_2.rst`; the quad's overflow from its rerun at `8e8e0d9`), mutant figures from commit `576e4df`, and testbench figures from commit `f9b3fd7`, where `make ci` passes on a clean clone in 9 min 36 s. Every run is recorded in [runs/](runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
