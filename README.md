@@ -45,7 +45,7 @@ Closed:
 
 Open:
 - mutants that no test catches yet are listed in `doc/verification.rst`; the levels meet their mutant bars
-- the quad is about 25% over the planned 123,000 cells at synthesis and 7.0 times as wide as tall against 6.5, because the compute tile needs about 34,000 cells for the function that the plan asks for (`doc/plan.rst`, Cell counts)
+- the quad is about 25% over the planned 123,000 cells (listed in `signoff/pending` as `quad_cells` and `quad_aspect_ratio`) at synthesis and 7.0 times as wide as tall against 6.5, because the compute tile needs about 34,000 cells for the function that the plan asks for (`doc/plan.rst`, Cell counts)
 - global-route overflow of 395 in the quad, on the memory buses over tiles 0 and 1, and about 370 memory-bus pins over the slew limit with average wire RC; both are for the routing pass
 - clock trees, routing, GDS, hand-off views, ECOs A and B, and every sign-off check beyond those that `make ci` runs
 
