@@ -43,7 +43,8 @@ $(ECO_A_BUILD)/1_synth.v: $(ECO_A_BUILD)/synth.stamp
 BASE_BUILD := $(BUILD)
 ECO_BASE_DB ?= $(BASE_BUILD)/compute_tile/6_final.odb
 ECO_BASE_CHAINS ?= $(BASE_BUILD)/compute_tile/scan_chains.txt
-ECO_SCRIPTS := $(STAGE_SCRIPTS)/eco.tcl $(STAGE_SCRIPTS)/eco_patch.py $(STAGE_SCRIPTS)/connectivity.tcl
+ECO_SCRIPTS := $(STAGE_SCRIPTS)/eco.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS)/eco_patch.py \
+  $(STAGE_SCRIPTS)/connectivity.tcl
 ECO_VIEWS := $(ECO_BUILD)/views/compute_tile.lef $(VIEW_CORNERS:%=$(ECO_BUILD)/views/compute_tile_%.lib)
 ECO_FINAL := $(foreach file,odb spef v def sdc,$(ECO_BUILD)/6_final.$(file))
 ECO_TARGETS := $(ECO_BUILD)/eco_a/connectivity.txt $(ECO_BUILD)/connectivity.txt $(ECO_BUILD)/5_2_route.odb \

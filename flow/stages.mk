@@ -187,7 +187,8 @@ PARTITION_FAST_LIBS_quad := $(call partition_view,_fast.lib)
 
 $(BUILD)/stages/quad/2_1_floorplan.stamp: $(PARTITION_LEFS_quad)
 $(BUILD)/stages/quad/3_place.stamp: $(PARTITION_LIBS_quad)
-$(BUILD)/stages/quad/4_cts.stamp $(BUILD)/stages/quad/5_1_grt.stamp $(BUILD)/stages/quad/5_3_repair.stamp: \
+$(BUILD)/stages/quad/4_cts.stamp $(BUILD)/stages/quad/5_1_grt.stamp $(BUILD)/stages/quad/5_2_fix.stamp \
+  $(BUILD)/stages/quad/5_3_repair.stamp: \
   $(PARTITION_SLOW_LIBS_quad) $(PARTITION_FAST_LIBS_quad)
 
 $(BUILD)/stages/%/2_1_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
@@ -236,19 +237,72 @@ $(BUILD)/stages/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
 $(BUILD)/%/5_2_route.odb: $(BUILD)/stages/%/5_2_route.stamp
 	$(call run_stage,route,$(BUILD)/$*/5_1_grt.odb)
 
+# POST-ROUTE FIX
+# The levels in FIX_LEVELS fix their last misses on the routed database as an ECO (route_fix.tcl): stray
+# clock sinks, slew and hold, with only the touched nets routed again. The stage's settings are its own,
+# outside level_settings, so that the other levels' stamps stay as they were. The quad repairs its scan
+# inputs in the shift mode at the slow corner alone, where sign-off read -109.7 ps at one of them and
+# the flow +32.7 ps, since the port budgets' reference register is chosen at the corners that a session
+# loads (quad route 4).
+FIX_LEVELS := compute_tile quad
+FIX_MODE := func
+quad_FIX_MODE := shift
+FIX_CORNERS := slow fast
+quad_FIX_CORNERS := slow
+FIX_SLEW := 1
+# The compute tile's last hold misses (-6.3 ps, route 6) are repaired with margin for the final
+# extraction; the quad's scan inputs with the margin of its other hold repairs.
+FIX_HOLD_MARGIN := 5
+quad_FIX_HOLD_MARGIN := 25
+# A session that a pin without access point stops (DRT-1231) lists the pin's net for the next one
+FIX_SESSIONS := 4
+fix_settings = $(call settings_of,$(1),FIX_MODE FIX_CORNERS FIX_SLEW FIX_HOLD_MARGIN) \
+  SHIFT_SDC=$(call shift_sdc,$(1)) ECO_CUT_NETS=$(BUILD)/$(1)/5_2_fix_cut_nets.txt
+repair_from = $(if $(filter $(1),$(FIX_LEVELS)),5_2_fix,5_2_route)
+
+# $(call routed_sessions,SCRIPT,STAGE,ENVIRONMENT,CUT_FILE,SESSIONS) runs an ECO script of the level $* on a
+# routed database until a session ends without FLW-0092 (a pin without access point stopped the router),
+# at most SESSIONS times. The logs of the sessions that stopped are kept beside the last one.
+define routed_sessions
+	@mkdir -p $(@D) $(BUILD)/stages/$*
+	@rm -f $(4) $(BUILD)/stages/$*/$(2)_session*.log
+	@for session in $$(seq $(5)); do \
+	  echo "$(2) of $*, session $$session"; \
+	  env $(platform_settings) $(call level_settings,$*) $(3) REPORT_DIR=$(BUILD)/stages/$* \
+	    /usr/bin/time -f "$(2) of $*: %e s, %M kB" \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(STAGE_SCRIPTS)/$(1).tcl \
+	    > $(call stage_log,$*,$(2)) 2>&1 && break; \
+	  cp $(call stage_log,$*,$(2)) $(BUILD)/stages/$*/$(2)_session$$session.log; \
+	  if [ $$session = $(5) ] || ! grep -q "FLW-0092" $(call stage_log,$*,$(2)); then \
+	    tail -n 30 $(call stage_log,$*,$(2)); exit 1; \
+	  fi; \
+	done
+	@tail -n 1 $(call stage_log,$*,$(2))
+	@cat $(BUILD)/stages/$*/$(2).rpt
+endef
+
+$(BUILD)/stages/%/5_2_fix.stamp: $(BUILD)/%/5_2_route.odb FORCE
+	$(call content_stamp,build/$*/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/route_fix.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(call func_sdc,$*) $(call shift_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*) $(call fix_settings,$*)")
+
+$(BUILD)/%/5_2_fix.odb: $(BUILD)/stages/%/5_2_fix.stamp
+	$(call run_stage,extract,$(BUILD)/$*/5_2_route.odb,OUTPUT_SPEF=$(BUILD)/$*/5_2_route.spef)
+	$(call routed_sessions,route_fix,5_2_fix,INPUT_DB=$(BUILD)/$*/5_2_route.odb INPUT_SPEF=$(BUILD)/$*/5_2_route.spef \
+	  OUTPUT_DB=$@ PARTITION_SLOW_LIBS='$(PARTITION_SLOW_LIBS_$*)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS_$*)' \
+	  $(call fix_settings,$*),$(BUILD)/$*/5_2_fix_cut_nets.txt,$(FIX_SESSIONS))
+
 # The last setup misses are repaired on the routed database with its extracted parasitics.
-$(BUILD)/stages/%/5_3_repair.stamp: $(BUILD)/%/5_2_route.odb FORCE
-	$(call content_stamp,build/$*/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/repair.tcl $(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/report.tcl $(call func_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*)")
+$(BUILD)/stages/%/5_3_repair.stamp: $(BUILD)/%/$$(call repair_from,$$*).odb FORCE
+	$(call content_stamp,build/$*/$(call repair_from,$*).odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/repair.tcl $(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/report.tcl $(call func_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*)")
 
 $(BUILD)/%/5_3_repair.odb: $(BUILD)/stages/%/5_3_repair.stamp
-	$(call run_stage,extract,$(BUILD)/$*/5_2_route.odb,OUTPUT_SPEF=$(BUILD)/$*/5_2_route.spef)
-	$(call run_stage,repair,$(BUILD)/$*/5_2_route.odb,INPUT_SPEF=$(BUILD)/$*/5_2_route.spef)
+	$(call run_stage,extract,$(BUILD)/$*/$(call repair_from,$*).odb,OUTPUT_SPEF=$(BUILD)/$*/$(call repair_from,$*).spef)
+	$(call run_stage,repair,$(BUILD)/$*/$(call repair_from,$*).odb,INPUT_SPEF=$(BUILD)/$*/$(call repair_from,$*).spef)
 
-STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_place 4_cts 5_1_grt 5_2_route 5_3_repair
+STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_place 4_cts 5_1_grt 5_2_route 5_2_fix 5_3_repair
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
   $(BUILD)/$(level)/$(stage).odb $(BUILD)/stages/$(level)/$(stage).stamp) $(BUILD)/$(level)/scan_chains.txt)
 
-.PHONY: $(foreach target,floorplan scan pdn place cts grt route repair,$(foreach level,$(LEVELS),$(target)-$(level)))
+.PHONY: $(foreach target,floorplan scan pdn place cts grt route fix repair,$(foreach level,$(LEVELS),$(target)-$(level)))
 $(LEVELS:%=floorplan-%): floorplan-%: $(BUILD)/%/2_1_floorplan.odb
 $(LEVELS:%=scan-%): scan-%: $(BUILD)/%/2_2_scan.odb
 $(LEVELS:%=pdn-%): pdn-%: $(BUILD)/%/2_3_pdn.odb
@@ -256,6 +310,7 @@ $(LEVELS:%=place-%): place-%: $(BUILD)/%/3_place.odb
 $(LEVELS:%=cts-%): cts-%: $(BUILD)/%/4_cts.odb
 $(LEVELS:%=grt-%): grt-%: $(BUILD)/%/5_1_grt.odb
 $(LEVELS:%=route-%): route-%: $(BUILD)/%/5_2_route.odb
+$(LEVELS:%=fix-%): fix-%: $(BUILD)/%/5_2_fix.odb
 $(LEVELS:%=repair-%): repair-%: $(BUILD)/%/5_3_repair.odb
 
 # PICTURES

@@ -1,6 +1,7 @@
 read_db $::env(INPUT_DB)
 set script_dir [file dirname [info script]]
 source [file join $script_dir connectivity.tcl]
+source [file join $script_dir eco_route.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set report_file [file join $::env(REPORT_DIR) 5_2_eco.rpt]
@@ -318,11 +319,9 @@ proc apply_eco {name netlist} {
 }
 
 # APPLY
-# Fillers go first, so that new cells find free sites, and come back after routing.
 set report [open $report_file w]
 close $report
-remove_fillers
-global_route -start_incremental
+eco_route_begin
 apply_eco eco_a $::env(ECO_A_CONNECTIVITY)
 apply_eco eco_b $::env(ECO_B_CONNECTIVITY)
 
@@ -337,85 +336,6 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $chain_file
 
-# Nets that stopped an earlier session's router on a pin without access point lose their wires as well
-set cut_file $::env(ECO_CUT_NETS)
-set cut {}
-if {[file exists $cut_file]} {
-  set cut_list [open $cut_file]
-  set cut [split [string trim [read $cut_list]] \n]
-  close $cut_list
-}
-
-set rewired 0
-foreach net_name [lsort -unique [concat $touched $cut]] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
-}
-global_route -end_incremental
-utl::info FLW 88 "$rewired nets to route again, [llength $cut] of them after pin access failures"
-
-# CLOCK RULES
-# The router checks the whole block, and it flags every routed CTS_NDR net at its double spacing where
-# it had itself relaxed the rule near the pins: 519 markers on untouched clock nets of the base, most of
-# them M2 beside the rails. Nets that keep their wires drop their rule for the route and get it back after.
-set relaxed {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend relaxed $net [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
-  }
-}
-utl::info FLW 95 "[expr {[llength $relaxed] / 2}] routed clock nets without their rule during the route"
-
 # ROUTE
-# A pin without access point (DRT-1231) also stops the router on cells that the ECO did not touch. The
-# session then adds the pin's net to the cut list and fails, and make starts a fresh one. A second
-# detailed_route in the same session starts from the first one's markers and doubled them.
-set drc_file [file join $::env(REPORT_DIR) 5_2_eco_drc.rpt]
-set route [list detailed_route -output_drc $drc_file -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-if {[catch {tee -variable text $route} message]} {
-  if {![string match *DRT-1231* $message]} {
-    utl::error FLW 89 "detailed route failed: $message"
-  }
-  set cut_list [open $cut_file a]
-  foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 90 "no instance for the pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getName] in $cut} {
-      utl::error FLW 91 "the pin $pin stopped the router again after its net lost its wires"
-    }
-    puts $cut_list [$net getName]
-  }
-  close $cut_list
-  utl::error FLW 92 "pin access stopped the route, nets to cut are in $cut_file"
-}
-foreach {net rule} $relaxed {
-  $net setNonDefaultRule $rule
-}
+route_touched $touched 5_2_eco
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(OUTPUT_DB)
-
-# REPORT
-set violations 0
-if {[file exists $drc_file]} {
-  set drc [open $drc_file]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
-}
-set report [open $report_file a]
-puts $report "nets routed again $rewired"
-puts $report "routing violations $violations"
-puts $report "instances [llength [$block getInsts]]"
-close $report
-utl::info FLW 93 "routing violations $violations"
