@@ -136,23 +136,32 @@ $(ci_function): ci-function-%: FORCE
 ci-placement: timing-compute_tile $(PLACEMENT_CHECKS)
 
 # SIGN-OFF
-# Partitions first, since the quad reads their views
+# Partitions first, since the quad reads their views. The ECO revision's compute tile is held against the
+# base tile, and its quad reads the ECO tile's views.
+SIGNOFF_CONFIGS := $(LEVELS) compute_tile_eco quad_eco
 SIGNOFF_INPUTS_compute_tile ?= $(foreach file,1_synth.v 6_final.odb 6_final.gds,$(BUILD)/compute_tile/$(file))
 SIGNOFF_INPUTS_memory_tile ?= $(foreach file,1_synth.v 6_final.odb 6_final.gds,$(BUILD)/memory_tile/$(file))
 SIGNOFF_INPUTS_quad ?= $(foreach file,1_synth.v 6_final.odb 6_final.gds,$(BUILD)/quad/$(file)) \
   $(foreach level,$(PARTITIONS),$(foreach view,$(level).lef $(level)_slow.lib $(level)_typical.lib $(level)_fast.lib,\
     $(BUILD)/$(level)/views/$(view)))
+SIGNOFF_INPUTS_compute_tile_eco ?= $(foreach file,1_synth.v 6_final.odb 6_final.gds,$(ECO_BUILD)/$(file)) \
+  $(BUILD)/compute_tile/6_final.odb
+SIGNOFF_INPUTS_quad_eco ?= $(foreach file,1_synth.v 6_final.odb 6_final.gds,$(ECO_QUAD_BUILD)/$(file)) $(ECO_VIEWS) \
+  $(foreach view,memory_tile.lef memory_tile_slow.lib memory_tile_typical.lib memory_tile_fast.lib,\
+    $(BUILD)/memory_tile/views/$(view))
 
-OWN_CHECKS := reset-check check-selftest flat-timing \
+OWN_CHECKS := reset-check check-selftest flat-timing eco-checks \
   $(foreach level,$(LEVELS),scan-shift-$(level) slvt-share-$(level) port-clocks-$(level) pin-order-$(level))
 
 # The scan shift and SLVT checks take the final netlists as well as the placed and synthesized ones
 # (FINAL_NETLIST_<level>, set above), and every own check waits for the final files that it reads.
-signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
+signoff: $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) $(OWN_CHECKS)
 signoff-quad: $(foreach level,$(PARTITIONS),signoff-$(level))
+signoff-compute_tile_eco: signoff-compute_tile
+signoff-quad_eco: signoff-compute_tile_eco signoff-memory_tile
 
-.PHONY: $(foreach level,$(LEVELS),signoff-$(level))
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $$(SIGNOFF_INPUTS_$$*)
+.PHONY: $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
+$(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%: $$(SIGNOFF_INPUTS_$$*)
 	signoff run signoff/$*.toml -j $(NUM_CORES) --out $(BUILD)/signoff/$*
 
 FORCE:

@@ -141,3 +141,25 @@ $(filter %.lib,$(ECO_VIEWS)) &: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.sp
 	  $(STA) -no_init -exit $(STAGE_SCRIPTS)/check_views.tcl > $(call stage_log,compute_tile,views_check) 2>&1 \
 	  || { tail -n 30 $(call stage_log,compute_tile,views_check); exit 1; }
 	@cat $(BUILD)/stages/compute_tile/views.rpt
+
+# ECO OWN CHECKS
+# The second revision runs the base's own checks on its files: the four-state reset check on the patched
+# RTL, scan shift on the ECO tile's final netlist with its chain file, alone and inside the quad, and flat
+# timing of the quad with the ECO tile's netlist and parasitics.
+ECO_CHECK_LOGS := $(BUILD)/checks/eco_logs
+eco_quad_chains = --include $(ECO_BUILD)/6_final.v --include $(BUILD)/memory_tile/6_final.v \
+  --chains $(BUILD)/memory_tile/scan_chains.txt@4 $(foreach bit,12 20 28 36,--chains $(ECO_BUILD)/scan_chains.txt@$(bit))
+
+.PHONY: eco-checks eco-reset-check eco-scan-shift eco-flat-timing
+eco-checks: eco-reset-check eco-scan-shift eco-flat-timing
+
+eco-reset-check: $(BUILD)/eco/sources.done
+	scripts/reset_check compute_tile --files $(call design_sources,compute_tile_eco)
+
+eco-scan-shift: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/5_2_route.odb $(BUILD)/quad/6_final.v $(BUILD)/memory_tile/6_final.v
+	scripts/scan_shift compute_tile --netlist $(ECO_BUILD)/6_final.v --chains $(ECO_BUILD)/scan_chains.txt
+	scripts/scan_shift quad --netlist $(BUILD)/quad/6_final.v --chains $(BUILD)/quad/scan_chains.txt $(eco_quad_chains)
+
+eco-flat-timing: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef
+	$(MAKE) --no-print-directory flat-timing FINAL_NETLIST_compute_tile=$(ECO_BUILD)/6_final.v \
+	  FINAL_SPEF_compute_tile=$(ECO_BUILD)/6_final.spef CHECK_LOGS=$(ECO_CHECK_LOGS)

@@ -148,22 +148,36 @@ $(HANDOFF_WORK)/eco/quad/tile_pins.same: $(HANDOFF)/base/compute_tile/compute_ti
 $(ECO_QUAD_COPIES:%=$(HANDOFF)/eco/quad/%): $(HANDOFF)/eco/quad/%: $(HANDOFF)/base/quad/% $(HANDOFF_WORK)/eco/quad/tile_pins.same
 	$(handoff_copy)
 
-# The quad's layout is streamed again with the ECO tile's GDS in place of the base tile's.
+# ECO QUAD DATABASE
+# The ECO quad's netlist and database are the base quad's, taken only while the ECO tile's pins are
+# exactly the base tile's. Its layout is streamed again with the ECO tile's GDS in place of the base tile's.
+ECO_QUAD_BUILD := $(BUILD)/eco/quad
 ECO_QUAD_LEFS := $(ECO_BUILD)/views/compute_tile.lef $(BUILD)/memory_tile/views/memory_tile.lef
 ECO_QUAD_GDS := $(ECO_BUILD)/6_final.gds $(BUILD)/memory_tile/6_final.gds
 
-$(HANDOFF)/eco/quad/quad.gds: $(BUILD)/quad/6_final.def $(ECO_QUAD_GDS) $(ECO_QUAD_LEFS) \
+.PHONY: eco-quad
+eco-quad: $(foreach file,1_synth.v 6_final.odb 6_final.gds,$(ECO_QUAD_BUILD)/$(file))
+
+$(ECO_QUAD_BUILD)/1_synth.v $(ECO_QUAD_BUILD)/6_final.odb: $(ECO_QUAD_BUILD)/%: $(BUILD)/quad/% \
+    $(HANDOFF_WORK)/eco/quad/tile_pins.same
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_QUAD_BUILD)/6_final.gds: $(BUILD)/quad/6_final.def $(ECO_QUAD_GDS) $(ECO_QUAD_LEFS) \
     $(HANDOFF_WORK)/eco/quad/tile_pins.same $(KLAYOUT_TECH) $(FLOW_HOME)/util/def2stream.py \
     $(FLOW_HOME)/util/generate_klayout_tech.py
-	@mkdir -p $(@D) $(HANDOFF_WORK)/eco/quad
+	@mkdir -p $(@D)
 	@echo "GDS of the eco quad"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	  --output $(HANDOFF_WORK)/eco/quad/quad.lyt --reference-dir $(BUILD)/quad \
+	  --output $(@D)/6_final.lyt --reference-dir $(BUILD)/quad \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_QUAD_LEFS)
 	@env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f "GDS of the eco quad: %e s, %M kB" \
 	  $(KLAYOUT) -zz -rd design_name=quad -rd in_def=$< -rd in_files='$(CELL_GDS) $(ECO_QUAD_GDS)' \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(HANDOFF_WORK)/eco/quad/quad.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(HANDOFF_WORK)/eco/quad/gds.log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_WORK)/eco/quad/gds.log; exit 1; }
-	@if grep ERROR $(HANDOFF_WORK)/eco/quad/gds.log; then exit 1; fi
-	@tail -n 1 $(HANDOFF_WORK)/eco/quad/gds.log
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/6_final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+	  || { tail -n 30 $(@D)/gds.log; exit 1; }
+	@if grep ERROR $(@D)/gds.log; then exit 1; fi
+	@tail -n 1 $(@D)/gds.log
+
+$(HANDOFF)/eco/quad/quad.gds: $(ECO_QUAD_BUILD)/6_final.gds
+	$(handoff_copy)

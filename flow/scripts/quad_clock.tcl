@@ -191,7 +191,10 @@ proc quad_balance {block partitions} {
   # Legalizing spreads each chain of delay buffers, which moved branches by up to 115 ps, so the chains
   # are measured again after it: a late branch loses the delay buffers nearest its input, an early one
   # gets more.
+  # Packed into the bottom row beside tile 2's tap, the chains' buffers dropped VSS by 2.01% against 2%
+  # there (quad route 4), so each keeps four free sites on either side.
   for {set round 1} {$round <= 2} {incr round} {
+    set_placement_padding -instances [get_cells clkdelay_*] -left 4 -right 4
     detailed_placement
     estimate_parasitics -placement
     foreach item $items {
