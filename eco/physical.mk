@@ -103,9 +103,11 @@ $(ECO_BUILD)/5_3_repair.odb: $(ECO_BUILD)/5_2_route.odb $(STAGE_SCRIPTS)/extract
 	@cat $(BUILD)/stages/compute_tile/5_3_repair.rpt
 
 # FINAL
-$(ECO_FINAL) &: $(ECO_BUILD)/5_3_repair.odb $(FINAL_SCRIPTS) $(call func_sdc,compute_tile) $(call shift_sdc,compute_tile)
+$(ECO_FINAL) &: $(ECO_BUILD)/5_3_repair.odb $(FINAL_SCRIPTS) $(call func_sdc,compute_tile) $(call shift_sdc,compute_tile) \
+    $(call open_gate_libs,$(SLOW_LIBS) $(FAST_LIBS))
 	$(call run_step,compute_tile,final,6_final,$(call final_settings,compute_tile) INPUT_DB=$< FINAL_MODE=func)
-	$(call run_step,compute_tile,final,6_final_shift,$(call final_settings,compute_tile) INPUT_DB=$< FINAL_MODE=shift)
+	$(call run_step,compute_tile,final,6_final_shift,$(call final_settings,compute_tile) INPUT_DB=$< FINAL_MODE=shift \
+	  $(final_shift_libs))
 	@cp $(call func_sdc,compute_tile) $(ECO_BUILD)/6_final.sdc
 	@grep -E "mode,| wns " $(BUILD)/stages/compute_tile/6_final.rpt
 

@@ -61,10 +61,13 @@ $(BUILD)/stages/quad/6_final.stamp: $(addprefix $(CURDIR)/,$(FINAL_PARTITION_SLO
 $(BUILD)/stages/%/6_final.stamp: $(BUILD)/%/$$(call final_from,$$*).odb FORCE
 	$(call content_stamp,$(call final_inputs,$*),echo "$(call level_settings,$*)")
 
+# The shift pass reads the clock gates that pass the clock, as the shift-mode repairs do.
+final_shift_libs = SLOW_LIBS='$(strip $(call open_gate_libs,$(SLOW_LIBS)))' FAST_LIBS='$(strip $(call open_gate_libs,$(FAST_LIBS)))'
+
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.sdc: \
-    $(BUILD)/stages/%/6_final.stamp
+    $(BUILD)/stages/%/6_final.stamp $(call open_gate_libs,$(SLOW_LIBS) $(FAST_LIBS))
 	$(call run_step,$*,final,6_final,$(call final_settings,$*) FINAL_MODE=func)
-	$(call run_step,$*,final,6_final_shift,$(call final_settings,$*) FINAL_MODE=shift)
+	$(call run_step,$*,final,6_final_shift,$(call final_settings,$*) FINAL_MODE=shift $(final_shift_libs))
 	@cp $(call func_sdc,$*) $(BUILD)/$*/6_final.sdc
 	@grep -E "mode,| wns " $(BUILD)/stages/$*/6_final.rpt
 

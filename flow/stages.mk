@@ -215,14 +215,17 @@ $(BUILD)/stages/%/3_place.stamp: $(BUILD)/%/2_3_pdn.odb FORCE
 $(BUILD)/%/3_place.odb $(BUILD)/%/scan_chains.txt: $(BUILD)/stages/%/3_place.stamp
 	$(call run_stage,place,$(BUILD)/$*/2_3_pdn.odb,SCAN_STEP=stitch SCAN_CHAINS_FILE=$(BUILD)/$*/scan_chains.txt)
 
-$(BUILD)/stages/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	$(call content_stamp,build/$*/3_place.odb $(STAGE_SCRIPTS)/cts.tcl $(STAGE_SCRIPTS)/clock_leaves.tcl $(STAGE_SCRIPTS)/quad_clock.tcl $(STAGE_SCRIPTS)/shift_hold.tcl $(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/report.tcl $(call func_sdc,$*) $(call shift_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*)")
+$(BUILD)/stages/%/4_cts.stamp: $(BUILD)/%/3_place.odb $$(call shift_hold_libs,$$*) FORCE
+	$(call content_stamp,build/$*/3_place.odb $(STAGE_SCRIPTS)/cts.tcl $(STAGE_SCRIPTS)/clock_leaves.tcl $(STAGE_SCRIPTS)/quad_clock.tcl $(STAGE_SCRIPTS)/shift_hold.tcl $(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/report.tcl $(call func_sdc,$*) $(call shift_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*) $(call shift_hold_libs,$*),echo "$(call level_settings,$*)")
 
-# A level whose func-mode hold repair leaves the scan paths out repairs them in the shift mode after the tree.
+# A level whose func-mode hold repair leaves the scan paths out repairs them in the shift mode after the
+# tree, with clock gates that pass the clock (OPEN_GATE_LIBS below).
+shift_hold_libs = $(if $(filter 0,$(or $($(1)_HOLD_SCAN_PATHS),$(HOLD_SCAN_PATHS))),$(call open_gate_libs,$(SLOW_LIBS) $(FAST_LIBS)))
 $(BUILD)/%/4_cts.odb: $(BUILD)/stages/%/4_cts.stamp
 	$(call run_stage,cts,$(BUILD)/$*/3_place.odb)
-	$(if $(filter 0,$(or $($*_HOLD_SCAN_PATHS),$(HOLD_SCAN_PATHS))),$(call run_step,$*,shift_hold,4_cts_shift,\
+	$(if $(call shift_hold_libs,$*),$(call run_step,$*,shift_hold,4_cts_shift,\
 	  INPUT_DB=$@ OUTPUT_DB=$@ SHIFT_SDC=$(call shift_sdc,$*) \
+	  SLOW_LIBS='$(strip $(call open_gate_libs,$(SLOW_LIBS)))' FAST_LIBS='$(strip $(call open_gate_libs,$(FAST_LIBS)))' \
 	  PARTITION_SLOW_LIBS='$(PARTITION_SLOW_LIBS_$*)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS_$*)'))
 
 $(BUILD)/stages/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb FORCE
@@ -256,8 +259,24 @@ FIX_HOLD_MARGIN := 5
 quad_FIX_HOLD_MARGIN := 25
 # A session that a pin without access point stops (DRT-1231) lists the pin's net for the next one
 FIX_SESSIONS := 4
+fix_mode = $(or $($(1)_FIX_MODE),$(FIX_MODE))
+fix_libs = $(if $(filter shift,$(call fix_mode,$(1))),$(call open_gate_libs,$(SLOW_LIBS) $(FAST_LIBS)))
 fix_settings = $(call settings_of,$(1),FIX_MODE FIX_CORNERS FIX_SLEW FIX_HOLD_MARGIN) \
-  SHIFT_SDC=$(call shift_sdc,$(1)) ECO_CUT_NETS=$(BUILD)/$(1)/5_2_fix_cut_nets.txt
+  SHIFT_SDC=$(call shift_sdc,$(1)) ECO_CUT_NETS=$(BUILD)/$(1)/5_2_fix_cut_nets.txt \
+  $(if $(filter shift,$(call fix_mode,$(1))),SLOW_LIBS='$(strip $(call open_gate_libs,$(SLOW_LIBS)))' \
+    FAST_LIBS='$(strip $(call open_gate_libs,$(FAST_LIBS)))')
+
+# The shift mode is repaired with copies of the sequential libraries whose clock gates pass the clock
+# unconditionally. With the stock views OpenSTA passes no edge through a gate whose SE is held at 1, so
+# every register behind a gate was untimed in the flow's shift mode (quad route 4: +32.7 ps in the flow
+# against -109.7 ps in sign-off at scan_in[0], both at the slow corner).
+OPEN_GATE_LIBS := $(BUILD)/libs
+open_gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(OPEN_GATE_LIBS)/$(notdir $(lib)),$(lib)))
+
+$(OPEN_GATE_LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed 's/^\(\s*\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@
+	@! grep -q 'when : "(ENA) + (!ENA' $@
 repair_from = $(if $(filter $(1),$(FIX_LEVELS)),5_2_fix,5_2_route)
 
 # $(call routed_sessions,SCRIPT,STAGE,ENVIRONMENT,CUT_FILE,SESSIONS) runs an ECO script of the level $* on a
@@ -281,8 +300,8 @@ define routed_sessions
 	@cat $(BUILD)/stages/$*/$(2).rpt
 endef
 
-$(BUILD)/stages/%/5_2_fix.stamp: $(BUILD)/%/5_2_route.odb FORCE
-	$(call content_stamp,build/$*/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/route_fix.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(call func_sdc,$*) $(call shift_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*) $(call fix_settings,$*)")
+$(BUILD)/stages/%/5_2_fix.stamp: $(BUILD)/%/5_2_route.odb $$(call fix_libs,$$*) FORCE
+	$(call content_stamp,build/$*/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/route_fix.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(call func_sdc,$*) $(call shift_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*) $(call fix_libs,$*),echo "$(call level_settings,$*) $(call fix_settings,$*)")
 
 $(BUILD)/%/5_2_fix.odb: $(BUILD)/stages/%/5_2_fix.stamp
 	$(call run_stage,extract,$(BUILD)/$*/5_2_route.odb,OUTPUT_SPEF=$(BUILD)/$*/5_2_route.spef)
