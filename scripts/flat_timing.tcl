@@ -88,10 +88,24 @@ if {$skip_parasitics} {
 
 # CONSTRAINTS
 # Parasitics come first, so that the constraints place the port budgets from the annotated clock tree.
+# The budgets count from the register nearest the mean arrival of the top's own registers, as in the
+# top's run on the partitions' views, where the partitions are blocks. Flat, the partitions' registers
+# would make up 98% of that mean and move the reference 33 ps later (quad route 4), so they are hidden
+# from it while the constraints are read.
+set partitions [lmap instance [dict keys $parasitics] {expr {$instance eq $top ? [continue] : $instance}}]
+set partition_pattern "^([join $partitions |])/"
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  lmap pin [::sta::all_registers_flat {*}$args] {
+    expr {[regexp $::partition_pattern [get_full_name $pin]] ? [continue] : $pin}
+  }
+}
 set ::clock_tree_built 1
 sta::redirect_string_begin
 read_sdc $::env(FLAT_SDC)
 set messages [sta::redirect_string_end]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 puts -nonewline $messages
 set unmatched [regexp -all -line {^Warning \d+: .* not found\.$} $messages]
 if {$unmatched > 0} {
