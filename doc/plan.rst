@@ -391,3 +391,13 @@ The patched RTL is synthesized with the base settings, and both netlists are sim
 Where the register inputs, outputs and module boundaries differ, the stage either moves a gate input to logic that already exists or copies the new logic from the patched netlist, checks the result on a second pattern set, places the new cells beside the cells they connect to, and routes the touched nets again.
 ECO A adds one flop (``nearly_full_if_grown``, on the clock leaf and behind the scan chain position of ``occupancy_grew``) and three gates, and ECO B six gates.
 The check of the patch is by simulation; the sign-off's equivalence check on the ECO revision proves it.
+
+Post-route fix
+--------------
+
+The last misses of a routed partition or of the quad are fixed on the routed database before the LVT repair, in the same way as an ECO (``5_2_fix``).
+A register whose clock pin hangs on a net that also drives clock buffers moves to the leaf of the nearest register under the same clock root.
+Slew and hold are then repaired on the extracted parasitics, the new cells are legalized with every other cell locked, and only the nets that changed, with any net that the router left a violation on, are routed again.
+The compute tile repairs its functional mode at both corners with 5 ps of hold margin.
+The quad repairs its shift mode at the slow corner alone with its 25 ps margin, since its scan inputs' budgets count from the register nearest the mean arrival at the corners that a session loads, and sign-off loads one.
+Every shift-mode repair and report reads copies of the sequential libraries in which the clock gates pass the clock whatever ENA and SE are, because OpenSTA passes no edge through a gate whose SE is held at 1 and would leave every register behind a gate untimed.
