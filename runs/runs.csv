@@ -48,3 +48,11 @@ eco_route_1,2026-12-21,1f570a8,compute_tile,ECO detailed route,,,,,0,,ECO A 4 ce
 eco_route_1,2026-12-21,1f570a8,compute_tile,ECO final (before repair),-60.8,-3338.4,-6.0,,0,,ECO A cells on the occupancy to trigger path
 quad_route_4,2026-12-21,e4a9d8f,quad,detailed route,,,,,2,,76 min on 11 threads; both violations against the M6 keep-out
 quad_route_4,2026-12-21,e4a9d8f,quad,final (LVT repair),7.7,0,7.2,,2,,shift hold +32.7 ps; 188 slew violators
+route_7,2026-12-21,6bfe196,compute_tile,post-route fix (before routing),-3.9,-23.7,5.1,,,,1 clock sink moved; 1 slew and 21 hold buffers
+route_7,2026-12-21,6bfe196,compute_tile,post-route fix (routed),,,,,0,,16 nets routed again; 18.8 min on 12 threads
+route_7,2026-12-21,6bfe196,compute_tile,final (LVT repair),0.1,0,4.1,,0,,SIGNOFF PASS (setup +0.17 ps; hold +4.06 ps; clock slew passes)
+eco_route_2,2026-12-21,56f9888,compute_tile,ECO detailed route,,,,,0,,ECO A and B on route 7's compute tile; 21 nets rerouted; 31.8 min on 4 threads
+eco_route_2,2026-12-21,56f9888,compute_tile,ECO final (LVT repair),0.1,0,4.2,,0,,SIGNOFF PASS (8 cells added; 0 moved; frozen and equiv pass)
+quad_route_5,2026-12-21,56f9888,quad,clock tree,7.0,0,23.2,,,,shift-mode repair with open clock gates: -87.6 to +47.7 ps slow; -39.5 to +25.0 ps fast
+quad_route_5,2026-12-21,56f9888,quad,global route (CUGR),-54.3,-128.3,18.9,,,,952 nets with overflow; configuration bus from the bridge
+quad_route_5,2026-12-21,56f9888,quad,detailed route,,,,,2,,54 min on 8 threads; both against the M6 keep-out (net6420)

@@ -1,18 +1,32 @@
 name,figure,value
 compute_tile-base,bench_cycles,49557
 compute_tile-base,bench_mac_rate,1.9258
-compute_tile-base,cell_area_um2,5641.7
-compute_tile-base,core_area_um2,16230.7
-compute_tile-base,die_area_um2,16790.1
+compute_tile-base,cell_area_um2,5660.76
+compute_tile-base,core_area_um2,16248.9
+compute_tile-base,die_area_um2,16808.6
 compute_tile-base,excepted_endpoints,0
 compute_tile-base,exceptions,2
-compute_tile-base,hold_slack_ns,0.00507
+compute_tile-base,hold_slack_ns,0.004064
 compute_tile-base,period_ns,1.0172
-compute_tile-base,power_mw,18.217
-compute_tile-base,setup_slack_ns,0.005143
-compute_tile-base,synth_cells,34348
+compute_tile-base,power_mw,18.3149
+compute_tile-base,setup_slack_ns,0.000167
+compute_tile-base,synth_cells,34207
 compute_tile-base,timed_endpoints,29100
-compute_tile-base,wire_length_um,244192
+compute_tile-base,wire_length_um,250237
+compute_tile-eco,bench_cycles,49557
+compute_tile-eco,bench_mac_rate,1.9258
+compute_tile-eco,cell_area_um2,5661.71
+compute_tile-eco,core_area_um2,16248.9
+compute_tile-eco,die_area_um2,16808.6
+compute_tile-eco,excepted_endpoints,0
+compute_tile-eco,exceptions,2
+compute_tile-eco,hold_slack_ns,0.004183
+compute_tile-eco,period_ns,1.0172
+compute_tile-eco,power_mw,18.3169
+compute_tile-eco,setup_slack_ns,0.000169
+compute_tile-eco,synth_cells,34166
+compute_tile-eco,timed_endpoints,29104
+compute_tile-eco,wire_length_um,250330
 memory_tile,bench_cycles,49557
 memory_tile,bench_mac_rate,1.9258
 memory_tile,cell_area_um2,2611.47
