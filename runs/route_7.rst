@@ -59,3 +59,33 @@ The hold buffers sit on the memory response inputs, whose budget leaves 25% of t
                                0.1   slack (MET)
 
 The repair chose BUFx2 buffers, the smallest that the flow's cell list allows, and three of them where about 20 ps at the slow corner would have served.
+
+Sign-off
+--------
+
+``signoff run signoff/compute_tile.toml --record`` on the build, with the hold and clock-slew rows taken out of ``signoff/pending`` (the first run, without them taken out, failed only on those rows, since nothing failed under them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 6
+     - Route 7
+   * - setup slack (SS)
+     - +1.7 ps
+     - +0.17 ps
+   * - hold slack (FF)
+     - -6.3 ps, 16 endpoints
+     - +4.06 ps
+   * - clock slew at TT
+     - 69.9 ps at one pin
+     - within 60 ps at every pin
+   * - cell area, wire length
+     - 5,641.7 um2, 250,240 um
+     - 5,660.8 um2, 250,237 um
+   * - verdict
+     - SIGNOFF FAIL, 25 checks passed
+     - **SIGNOFF PASS**, 27 checks passed
+
+The own checks on the final files: SLVT share 0% and pin order pass; the port-register check fails at the slow corner with -23.5 to +28.1 ps against 15 ps (-27.2 to +27.9 ps in route 6) and passes at the fast corner.
+Setup passes by 0.17 ps, so the next change on this tile must be judged against it.

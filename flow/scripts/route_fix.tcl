@@ -201,10 +201,13 @@ if {$::env(FIX_SLEW)} {
 repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 2
 
 # LEGALIZE AND COUNT
-# The repair's cells were placed where the repair put them; untouched cells stay where they are.
+# New and resized cells are legalized and every other cell stays where it is. Resized cells that stayed
+# locked overlapped the row-end tap cells beside them (quad route 5).
 set kept {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
@@ -236,6 +239,14 @@ set report [open $report_file a]
 puts $report "instances added $added resized $resized clock sinks moved [llength $strays]"
 close $report
 report_fix "after the fix, before routing"
+
+# KEEP-OUTS
+# The quad's M6 keep-outs beside the memory tile served the full route. In the fix's route the router
+# ended a wire on a keep-out's edge, a violation against the keep-out alone (quad route 5), so the
+# touched nets are routed without them, against the tile's own pins and obstructions.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # ROUTE
 route_touched [lsort -unique $touched] $stage

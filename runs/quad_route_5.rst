@@ -1,0 +1,50 @@
+Quad route 5: the quad on route 7's views
+=========================================
+
+Quad route 5 rebuilt the quad from its floorplan on route 7's partition views (``make NUM_CORES=8 build/quad/6_final.gds``, with ``-o`` on every partition file so that no partition stage ran again).
+It carries three changes from quad route 4's sign-off.
+
+Scan inputs in the shift mode
+-----------------------------
+
+Quad route 4's sign-off read shift hold -109.7 ps at the slow corner at ``scan_in[0]`` into ``u_config.scratch[18]``, where the flow's final stage read +32.7 ps.
+A session of the flow that loaded sign-off's libraries found the path at once, and one with the flow's own libraries found no path to that pin at all (``No paths found``), and 635 registers on ``scan_clk`` against 784.
+The cause is in the clock gates' Liberty views: the arcs through every ``ICGx*`` cell carry ``when : "(ENA) + (!ENA * SE)"``, and OpenSTA passes no edge through a gate whose SE is held at 1 by case analysis.
+In the shift mode every register behind a gate, the whole of cfg_clk among them, was untimed in the flow, so neither the tree stage's shift repair nor the final report saw the scan input.
+
+The flow now writes run-time copies of the sequential libraries without that condition (``build/libs``) and reads them in every shift-mode repair and report.
+With them the flow's session reproduced sign-off's figure exactly::
+
+  u_config.scratch[18]$_SDFFE_PN0P_/SI (SDFHx1_ASAP7_75t_L)  820.03  710.29 -109.74 (VIOLATED)
+
+In quad route 5 the tree stage's shift repair saw the gated registers and took shift hold from -87.6 ps (slow) and -39.5 ps (fast) to +47.7 and +25.0 ps.
+The new post-route fix stage then repairs the shift mode again at the slow corner alone, as sign-off times it, with the quad's 25 ps margin.
+
+Slew
+----
+
+Of quad route 4's 188 pins over 250 ps, 127 are inputs of the memory bus repeaters, whose nets the flow keeps untouched so that the repeaters stay in the channels.
+Their wires do not cross the tiles on M6 as planned.
+``memory_repeater_180_out``, for example, runs 108 um down on M3 from its driver to the south strip, 160 um west on M6 in the strip and 88 um up again, so 8.1 kOhm and 61 fF give its load a 0.74 ns transition.
+M6 over the tiles is full, and the router sends these nets round through the strips.
+The post-route fix buffers the other nets over the limit on the extracted route (84 nets in the trial on quad route 4), and the repeater nets stay open.
+
+Clock delay chains and VSS drop
+-------------------------------
+
+Quad route 4's VSS drop, 2.01% against 2%, sat on a cluster of the clock's delay buffers and tap buffers in the bottom row at x 300 to 303 um (``clkdelay_74`` to ``clkdelay_85``, 13.9 to 14.0 mV).
+The delay chains now keep four free sites on either side of each buffer, so that their current spreads along the rails.
+
+Flat timing
+-----------
+
+The flat run of quad route 4 read -50.5 ps at the slow corner (88 endpoints), where the quad's run on the views passed.
+Two causes account for the 60.4 ps between them on the worst path, ``east_rx_valid`` into a clock gate's enable in tile 3:
+
+- 33.3 ps: the port budgets count from the register nearest the mean arrival, which the flat run took over all 31,557 registers, the partitions' among them, and the quad's run over its own 634. The flat check now hides the partitions' registers from that choice while the constraints are read. On quad route 4 it then reads -17.2 ps at 15 endpoints, all tile link inputs.
+- 27.1 ps: the partitions' timing views are optimistic. OpenSTA's ``write_timing_model`` sets the derates aside while it times the block, so the setup arc of ``east_rx_valid`` is 61.3 ps in the slow view against 78.8 ps with the constraints' derates, and the hold arc at the fast corner 99.1 ps against 110.0 ps. The views also assume an ideal transition at each pin.
+
+The link inputs carry four hold buffers between the quad's port and the tile pin, 10 um apart, which the tree stage's hold repair put in with its 25 ps margin: the quad's early and late derates over its whole trunk (50.5 ps, with no reconvergence credit against the reference register) outweigh the tile's own 43.4 ps of room.
+Timed flat, two buffers meet hold at the fast corner (+7.9 ps) and three still meet setup at the slow corner (+10.5 ps); four miss setup by 17.2 ps.
+With views that carry the derates, the repair's own setup guard would stop at three.
+That change to the views, and the quad run on them, are the next step; quad route 5 still has views without derates.
