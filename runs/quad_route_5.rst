@@ -48,3 +48,56 @@ The link inputs carry four hold buffers between the quad's port and the tile pin
 Timed flat, two buffers meet hold at the fast corner (+7.9 ps) and three still meet setup at the slow corner (+10.5 ps); four miss setup by 17.2 ps.
 With views that carry the derates, the repair's own setup guard would stop at three.
 That change to the views, and the quad run on them, are the next step; quad route 5 still has views without derates.
+
+Run
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own reports)
+     - Quad route 4
+     - Quad route 5
+   * - clock tree: setup, hold (fast)
+     - -23.8 ps, +23.1 ps
+     - +7.0 ps, +23.2 ps
+   * - shift-mode hold after the tree (slow, fast)
+     - -73.6 and -35.5 ps before, +52.5 and +25.0 ps after, gated registers untimed
+     - -87.6 and -39.5 ps before, +47.7 and +25.0 ps after
+   * - global route (CUGR): setup, hold (fast), nets with overflow
+     - -82.6 ps, +10.4 ps, 840
+     - -54.3 ps, +18.9 ps, 952
+   * - detailed route
+     - 76 min on 11 threads, 2 violations
+     - 54 min on 8 threads, 2 violations
+   * - post-route fix
+     - none
+     - shift hold (slow) +24.8 to +26.9 ps, 230 to 154 slew pins before routing, 78 cells added and 4 resized, 85 nets routed again to 0 violations
+   * - final: setup, hold (fast)
+     - +7.7 ps, +7.2 ps
+     - +14.1 ps, +13.7 ps
+   * - final, shift mode: hold (slow, fast)
+     - +32.7 ps, +7.2 ps (gated registers untimed)
+     - +25.5 ps, +8.9 ps
+
+The worst path at global route is again the configuration bus from the bridge into the first stage (-54.3 ps), which the post-route repair recovers.
+Both router leftovers of the detailed route were again a wire of the configuration bus ending on the edge of the M6 keep-out beside the memory tile (``net6420`` at 170.42, 13.12 um).
+
+The first post-route fix failed after its route in the placement check (``DPL-0033``): the repair had resized 4 buffers in place, and two of them, kept locked through legalization, overlapped the row-end tap cells beside them.
+The stage now legalizes resized cells with the new ones, and routes the touched nets without the M6 keep-outs, against the memory tile's own pins and obstructions.
+Its second run routed to 0 violations.
+
+Sign-off
+--------
+
+``signoff run signoff/quad.toml --record`` on the build, with ``signoff/pending`` as it stood before this run:
+
+- ``slack`` passes in both modes at every corner, the scan inputs' shift hold among them; the check failed only on the pending row for that hold, which is now removed
+- ``routing`` passes with 0 violations, and failed only on its pending row, now removed
+- ``ir``: VSS passes; VDD reads 4.96% at the memory tile's single node, the ``tool:`` row
+- ``electrical``: 134 pins over 250 ps at SS, 121 at TT and 115 at FF, worst ``u_memory/tile1_req_wdata[24]`` at 0.838 ns
+- ``clocks``, ``crossings``, ``equiv``, ``lvs``, ``gatesim``, ``bench``, ``coverage``, ``mutants``, ``power``, ``sdc`` and the structural checks pass
+
+The ECO quad (``make eco-quad``: the base quad's database with the ECO tile's views and GDS) gave the same results in ``signoff run signoff/quad_eco.toml``: ``slack``, ``routing``, ``clocks``, ``equiv``, ``lvs``, ``gatesim`` and ``bench`` pass, and ``electrical`` and ``ir`` fail on the same pins and the same node.
+
+Own checks on quad route 5: scan shift passes on the placed quad and on the final netlists (44 chains), SLVT share 0%, pin order passes, flat timing passes at the fast corner and in the shift mode and misses at func slow by 16.0 ps (TNS -73.7 ps, ``east_peer_up`` into tile 3's input queue), and the port-register check reads -35.9 to +16.9 ps (slow) and -19.5 to +13.9 ps (fast) against 15 ps.

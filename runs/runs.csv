@@ -56,3 +56,5 @@ eco_route_2,2026-12-21,56f9888,compute_tile,ECO final (LVT repair),0.1,0,4.2,,0,
 quad_route_5,2026-12-21,56f9888,quad,clock tree,7.0,0,23.2,,,,shift-mode repair with open clock gates: -87.6 to +47.7 ps slow; -39.5 to +25.0 ps fast
 quad_route_5,2026-12-21,56f9888,quad,global route (CUGR),-54.3,-128.3,18.9,,,,952 nets with overflow; configuration bus from the bridge
 quad_route_5,2026-12-21,56f9888,quad,detailed route,,,,,2,,54 min on 8 threads; both against the M6 keep-out (net6420)
+quad_route_5,2026-12-21,15f3a6a,quad,post-route fix (routed),,,,,0,,shift mode at SS; 78 cells added and 4 resized; 85 nets routed again; 18.1 min on 14 threads
+quad_route_5,2026-12-21,15f3a6a,quad,final (LVT repair),14.1,0,13.7,,0,,shift hold +25.5 ps slow and +8.9 ps fast; signoff slack and routing pass; 134 slew pins

@@ -6,58 +6,62 @@ The quad is a strip 6.5 times as wide as it is tall, so that sixteen quads stack
 
 ![Routed quad](runs/quad_route.png)
 
-The routed quad of quad route 4, 806.5 x 124.5 um: the memory tile at the west end and tiles 0 to 3, with the top's cells in the strips and channels.
+The routed quad of quad route 5, 806.5 x 124.5 um: the memory tile at the west end and tiles 0 to 3, with the top's cells in the strips and channels.
 
 ## Targets and results
 
-Partition figures are from route 6 (`runs/route_6.rst`), the first `make signoff` run from a clean checkout, on commit `e4a9d8f`; the memory tile's sign-off figures are from its recorded run on the same build.
-Quad figures are from quad route 4 (`runs/quad_route_4.rst`), the quad stage of the same run on route 6's views, whose detailed route was continued on eleven threads with the quad's own make target, and from its `signoff run` on the same build.
-`runs/runs.csv` has a row per run and `runs/signoff.csv` the figures of the last recorded sign-off of each level (the compute tile's still from route 3).
+Partition figures are from route 7 (`runs/route_7.rst`): route 6's compute tile, built by `make signoff` from a clean checkout of commit `e4a9d8f`, taken on from its routed database by the post-route fix stage of commit `6bfe196`, and route 6's memory tile (`runs/route_6.rst`).
+The ECO revision's compute tile is ECO route 2 (`runs/eco_route_2.rst`, commit `56f9888`) on route 7's tile.
+Quad figures are from quad route 5 (`runs/quad_route_5.rst`), the quad rebuilt from its floorplan on route 7's views with commit `56f9888` and its post-route fix finished with commit `15f3a6a`, and from its `signoff run`.
+`runs/runs.csv` has a row per run and `runs/signoff.csv` the figures of the last recorded sign-off of each configuration.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 983.04 MHz (1,017.2 ps) | compute tile +1.7 ps, memory tile +15.4 ps; quad passes in its run on the views, flat timing -50.5 ps (tile 3's east link input into its queue's clock gates) | route 6, quad route 4 |
-| Hold | no negative slack | compute tile -6.3 ps at FF (16 endpoints, load-return queue inputs), memory tile +5.7 ps; quad passes in the functional mode, -109.7 ps in shift at one scan input | route 6, quad route 4 |
+| Clock at SS, 0.63 V, 100 C | 983.04 MHz (1,017.2 ps) | compute tile +0.17 ps, ECO tile +0.17 ps, memory tile +15.4 ps; quad passes in every mode and corner in its run on the views; flat timing -16.0 ps (tile 3's link inputs, see Status) | route 7, ECO route 2, route 6, quad route 5 |
+| Hold | no negative slack | compute tile +4.06 ps, ECO tile +4.18 ps, memory tile +5.7 ps; quad passes in both modes | route 7, ECO route 2, route 6, quad route 5 |
 | Size | about 123,000 cells, 20 SRAMs | 154,830 cells at synthesis (4 x 34,210 + 13,989 + 4,001), 20 SRAMs | route 6 |
 | Utilization per partition | at most 46% | compute tile 42.9%, memory tile 45.5% at placement | route 6 |
-| Outline | compute tile 16,300 to 17,100 um2, memory tile 17,700 to 18,700, quad 97,300 to 102,000 | 16,809, 18,298 and 100,386 um2 (quad route 3) | route 6, quad route 3 |
-| Quad aspect | about 6.5 times as wide as tall | 806.5 x 124.5 um (6.48) | quad route 3 |
+| Outline | compute tile 16,300 to 17,100 um2, memory tile 17,700 to 18,700, quad 97,300 to 102,000 | 16,809, 18,298 and 100,386 um2 | route 7, route 6, quad route 5 |
+| Quad aspect | about 6.5 times as wide as tall | 806.5 x 124.5 um (6.48) | quad route 5 |
 | Channels | at most 10 um | 10 um | floorplan check |
-| SLVT share | at most 32% of cells | 0% at every level, also in the final partition netlists | `slvt-share-*`, route 6 |
-| Scan chains | 8 per partition, 4 at the top | 8 of 863 flops, 8 of 358 to 359 flops, and 4; every partition chain shifts in the placed database and the final netlist | `scan-shift-*`, route 6 |
-| Clock slew at the typical corner | at most 60 ps | compute tile 69.9 ps at 1 pin, memory tile 28.2 ps; quad passes | route 6, quad route 4 |
-| Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | compute tile -27.2 to +27.9 ps (slow; passes at fast), memory tile -17.8 to +11.9 ps; quad -31.0 to +25.3 ps | `port-clocks-*`, route 6, quad route 4 |
-| Static IR drop | 1% per partition, 2% top | compute tile 0.44%, memory tile 0.72%; quad VSS 2.01% in the south strip, VDD read at one node per partition (see Status) | signoff, route 6, quad route 4 |
-| Routing, DRC, LVS | clean | both partitions: 0 router violations, `routing`, `drc` and `lvs` pass; quad 2 router violations against its own M6 keep-out beside the memory tile | route 6, quad route 4 |
+| SLVT share | at most 32% of cells | 0% at every level, also in the final netlists | `slvt-share-*`, route 7, quad route 5 |
+| Scan chains | 8 per partition, 4 at the top | every chain shifts in the placed database and the final netlist: 8 per partition, 44 through the quad; the ECO tile's 8 chains (863 to 864 flops) | `scan-shift-*`, `eco-scan-shift` |
+| Clock slew at the typical corner | at most 60 ps | passes at every level and in both revisions | signoff, route 7, quad route 5 |
+| Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | compute tile -23.5 to +28.1 ps (slow; passes at fast), memory tile -17.8 to +11.9 ps; quad -35.9 to +16.9 ps | `port-clocks-*`, route 7, route 6, quad route 5 |
+| Static IR drop | 1% per partition, 2% top | compute tile and memory tile pass; quad VSS passes, VDD read at one node per partition (see Status) | signoff, route 7, quad route 5 |
+| Routing, DRC, LVS | clean | 0 router violations at every level; `routing` and `lvs` pass at every level, `drc` at both partitions | route 7, quad route 5 |
+| Slew and capacitance | 250 ps | both partitions pass; quad 134 pins over at SS (memory bus repeaters, see Status) | signoff, quad route 5 |
 | MAC rate | at least 1.9 MACs per column per cycle | 1.926 | bench `workload` |
 | Load return | within 7 cycles | a slot fires on the data 6 cycles after the load | bench `banks` |
 | Coverage | 90% of lines and branches | compute tile 99.7% and 99.0%, memory tile 100% and 100% | signoff, route 6 |
-| Mutants | 26 of 30 and 14 of 20 at each level | every mutant caught at both partitions | signoff, route 6 |
-| Full sign-off | SIGNOFF PASS at every level | memory tile **SIGNOFF PASS** (27 checks); compute tile SIGNOFF FAIL (hold, clock slew at one pin, and its record from route 3); quad not signed off | route 6, quad route 4 |
-| Flat timing of the hierarchy | no negative slack | func slow setup -50.5 ps; func fast and shift at both corners pass | `flat-timing`, quad route 4 |
+| Mutants | 26 of 30 and 14 of 20 at each level | every mutant caught at both partitions | signoff, route 7 |
+| ECO size | at most 300 instances added or moved per ECO | 8 added, 0 moved (A and B together) | ECO route 2 |
+| Full sign-off | SIGNOFF PASS at every level | compute tile **SIGNOFF PASS** (27 checks), ECO compute tile **SIGNOFF PASS** (28 checks), memory tile **SIGNOFF PASS** (27 checks); quad and ECO quad not signed off (slew and the IR tool row) | route 7, ECO route 2, route 6, quad route 5 |
+| Flat timing of the hierarchy | no negative slack | func slow setup -16.0 ps; func fast and shift at both corners pass | `flat-timing`, quad route 5 |
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off** at the quad.
 The RTL is frozen, with the changes after freeze that the plan lists with their reasons (RTL freeze).
-Route 6 rebuilt every level from an empty build folder with one `make signoff` run on a new machine, through synthesis, placement, clock tree, routing, repair, extraction, GDS, views and full sign-off of both partitions.
-Its quad stage was stopped in detailed routing and continued with the quad's own make target on eleven threads, to finish within the session, and the quad's sign-off was then run on that build.
+Both partitions and the ECO revision's compute tile are signed off.
+The figures come from stages run one after another on one build, with `-o` on the stages that had not changed, not from one uninterrupted `make signoff`: its rules for the ECO revision are new and have not yet run end to end.
 
 Closed:
-- the memory tile: **SIGNOFF PASS** on route 6, with setup +15.4 ps and hold +5.7 ps; its own checks pass except the port-register check
-- `make signoff` from a clean checkout, which failed in its first seconds on two Makefile faults (fixed in `e4a9d8f`) and then built every partition to sign-off
-- gate-level simulation, equivalence, crossings, coverage and mutants at both partitions
-- the hand-off views target (`make handoff`) and the pin order check (`make pin-order-LEVEL`), which passes at both partitions
-- ECOs A and B as patches with directed tests that fail on the base RTL and pass on the patched one, and the physical ECO stage on route 6's compute tile: ECO A and B add 4 cells each, 21 nets are routed again to 0 router violations in one session, and setup is +1.8 ps after 207 LVT swaps
+- the compute tile: **SIGNOFF PASS** on route 7. Route 6's hold miss at the load-return queue inputs and its clock slew at one port register, both from the tree stage's moves of port registers between leaves, are fixed by the post-route fix stage (`5_2_fix`) on the routed database: the register that hung on a branch net moved to a leaf, and 21 hold buffers went in, with 16 nets routed again to 0 violations
+- the memory tile: **SIGNOFF PASS** on route 6, with setup +15.4 ps and hold +5.7 ps
+- the ECO revision's compute tile: **SIGNOFF PASS** on ECO route 2, with frozen pins, pin order, outline and clock tree against route 7's tile, equivalence with the patched netlist, and 8 cells added; its own checks (the four-state reset check on the patched RTL and scan shift of its final netlist) pass
+- the quad's shift-mode hold at its scan inputs: the flow's shift-mode timing had left every register behind a clock gate untimed (OpenSTA passes no edge through a gate whose SE is held at 1), and now reads copies of the sequential libraries whose gates pass the clock; quad route 5 passes `slack` in every mode and corner
+- the quad's router leftovers beside the memory tile and its VSS drop at the clock's delay chains
+- the ECO quad: `make eco-quad` makes its database (the base quad's, used only while the ECO tile's pins equal the base tile's) and its GDS with the ECO tile's layout; `make signoff` now also signs off both ECO configurations and runs the ECO revision's own checks (`make eco-checks`)
+- the hand-off views target (`make handoff`) and the pin order check, which passes at every level
 
 Open (each with its figure in `signoff/pending`):
-- the compute tile's hold at its load-return queue inputs (-6.3 ps) and clock slew at one port register (69.9 ps), both from the tree stage's moves of port registers between leaves; route 3 passed both, route 6's netlist moved them
+- the quad's slew: 134 pins over 250 ps at SS, the inputs of the memory bus repeaters and of the memory tile behind them; M6 over the tiles is full, so the router sends these nets round through the strips on M3, and the flow keeps them untouched so that the repeaters stay in the channels
+- the quad's IR drop check, which draws each partition's power at one node at its centre; it stands as a `tool:` row with the grid's own strap calculation in its place (tried again with signoff 1.6d on quad route 5: VDD 4.96% at that node)
+- flat timing -16.0 ps on tile 3's link inputs: the partitions' timing views are written without the constraints' derates (OpenSTA's `write_timing_model` sets them aside), so the quad's run on the views reads these inputs about 17 ps better at SS than flat timing, and its hold repair puts four hold buffers where three meet both checks; views with derates are the next change
 - the own port-register check at every level; the memory tile's after three different attempts
-- the quad's shift-mode hold at one scan input (-109.7 ps, where the flow's own timing reads +32.7 ps), 188 slew pins, 2 router violations against its M6 keep-out, and the flat timing of tile 3's east link input (-50.5 ps); the quad's setup, functional hold and clock slew now pass (quad route 4, after quad route 3's -114.5 ps on the configuration bus and 102.4 ps of clock slew)
-- the skew between the quad's register taps: at global route the bridge is clocked 98 ps after the first configuration stage, which the tree stage had balanced on placement estimates; the post-route repair recovered the setup that it cost
-- the quad's IR drop check, which draws each partition's power at one node at its centre; it stands as a `tool:` row with the grid's own strap calculation in its place
-- the ECO revision's sign-off and its quad: the physical ECO now routes to 0 violations on route 6's compute tile and meets setup after the post-route repair (`runs/eco_route_1.rst`); its `signoff run` passes 27 checks, frozen and equivalence among them, and fails the base's hold and clock slew misses and `record`; there is no make rule yet for the ECO quad's database, and `make signoff` does not build the ECO revision
-- release 1.0
+- the quad's `drc`, `levels` and `record` items of quad route 5 (see `runs/quad_route_5.rst` for what had reported)
+- release 1.0, which waits for the quad
 
 ## Building
 
@@ -75,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at every level, the compute tile through global placement with its floorplan and scan checks, and `signoff run --early` at every level.
 `make signoff` rebuilds every level and runs the full sign-off and the project's own checks, which takes hours.
 `make model` runs the protocol models.
-`make eco-sources` makes the ECO revision's RTL, bench and documents under `build/eco/`, `make eco-synth` synthesizes it, and `make eco-compute_tile` runs the physical ECO on the routed compute tile.
+`make eco-sources` makes the ECO revision's RTL, bench and documents under `build/eco/`, `make eco-synth` synthesizes it, `make eco-compute_tile` runs the physical ECO on the routed compute tile, `make eco-quad` makes the ECO quad and `make eco-checks` runs the own checks on the ECO files.
 
 Make `build/` a link to a folder outside the clone (for example under `/var/cache`) before building.
 
