@@ -68,6 +68,12 @@ This record follows the global router's overflow of each level from the first pl
      - CUGR's count: 840 nets with overflow, total wire overflow 1,914 (441 nets in quad route 3)
      - The first run with M6 kept clear beside the memory tile's edges and 2,708 hold buffers from the tree stage.
      - Detailed routing was started; see ``runs/quad_route_4.rst``.
+   * - quad route 5 (route 7's views)
+     -
+     -
+     - CUGR's count: 952 nets with overflow, total wire overflow 1,481; 2 router violations, both against the M6 keep-out, and 0 after the post-route fix
+     - Memory bus nets that M6 over the tiles cannot hold go round through the strips on M3, which leaves 134 slew pins (``runs/quad_route_5.rst``).
+     - The post-route fix routed 85 nets again without the keep-outs. The slew pins are open.
 
-Maps of the last routes, from the global router's heat map of each level: ``compute_tile_congestion.png`` and ``memory_tile_congestion.png`` of route 6, and ``quad_congestion.png`` of quad route 2.
+Maps of the last routes, from the global router's heat map of each level: ``compute_tile_congestion.png`` and ``memory_tile_congestion.png`` of route 6, and ``quad_congestion.png`` of quad route 2 (the map of quad route 5 was not taken within the session).
 The maps of the first placements were not taken as heat maps; their placement pictures are ``compute_tile_place.png``, ``memory_tile_place.png`` and ``quad_place_1.png``.
