@@ -29,7 +29,7 @@ Quad figures are from quad route 5 (`runs/quad_route_5.rst`), the quad rebuilt f
 | Clock slew at the typical corner | at most 60 ps | passes at every level and in both revisions | signoff, route 7, quad route 5 |
 | Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | compute tile -23.5 to +28.1 ps (slow; passes at fast), memory tile -17.8 to +11.9 ps; quad -35.9 to +16.9 ps | `port-clocks-*`, route 7, route 6, quad route 5 |
 | Static IR drop | 1% per partition, 2% top | compute tile and memory tile pass; quad VSS passes, VDD read at one node per partition (see Status) | signoff, route 7, quad route 5 |
-| Routing, DRC, LVS | clean | 0 router violations at every level; `routing` and `lvs` pass at every level, `drc` at both partitions | route 7, quad route 5 |
+| Routing, DRC, LVS | clean | 0 router violations at every level; `routing`, `drc` and `lvs` pass at every level | route 7, route 6, quad route 5 |
 | Slew and capacitance | 250 ps | both partitions pass; quad 134 pins over at SS (memory bus repeaters, see Status) | signoff, quad route 5 |
 | MAC rate | at least 1.9 MACs per column per cycle | 1.926 | bench `workload` |
 | Load return | within 7 cycles | a slot fires on the data 6 cycles after the load | bench `banks` |
@@ -60,7 +60,7 @@ Open (each with its figure in `signoff/pending`):
 - the quad's IR drop check, which draws each partition's power at one node at its centre; it stands as a `tool:` row with the grid's own strap calculation in its place (tried again with signoff 1.6d on quad route 5: VDD 4.96% at that node)
 - flat timing -16.0 ps on tile 3's link inputs: the partitions' timing views are written without the constraints' derates (OpenSTA's `write_timing_model` sets them aside), so the quad's run on the views reads these inputs about 17 ps better at SS than flat timing, and its hold repair puts four hold buffers where three meet both checks; views with derates are the next change
 - the own port-register check at every level; the memory tile's after three different attempts
-- the quad's `drc`, `levels` and `record` items of quad route 5 (see `runs/quad_route_5.rst` for what had reported)
+- the quad's `levels` item, which read the memory tile's report of route 6's `make signoff` run (failed on `record` only) rather than its recorded run
 - release 1.0, which waits for the quad
 
 ## Building
