@@ -102,6 +102,8 @@ Sign-off
 The verdict was SIGNOFF FAIL with 23 checks passed, ``routing`` and ``slack`` failed on their stale rows, and ``ir``, ``electrical`` and ``levels`` open.
 Its figures are recorded in ``runs/signoff.csv`` (setup +14.1 ps, hold +8.5 ps, wire length 401,095 um against quad route 2's 442,121 um).
 
-The ECO quad (``make eco-quad``: the base quad's database with the ECO tile's views and GDS) gave the same results in ``signoff run signoff/quad_eco.toml``: ``slack``, ``routing``, ``clocks``, ``equiv``, ``lvs``, ``gatesim`` and ``bench`` pass, and ``electrical`` and ``ir`` fail on the same pins and the same node.
+The ECO quad (``make eco-quad``: the base quad's database with the ECO tile's views and GDS) gave the same results in ``signoff run signoff/quad_eco.toml --record``: ``slack``, ``routing``, ``clocks``, ``equiv``, ``lvs``, ``drc``, ``gatesim`` and ``bench`` pass, ``electrical`` and ``ir`` fail on the same pins and the same node, and ``levels`` as in the base.
+Its ``frozen`` check stopped with an error, ``frozen.start is the final layout itself``: the ECO quad's database is by construction a copy of the base quad's, which the command does not accept as a frozen comparison.
+The verdict was SIGNOFF FAIL with 25 checks passed.
 
 Own checks on quad route 5: scan shift passes on the placed quad and on the final netlists (44 chains), SLVT share 0%, pin order passes, flat timing passes at the fast corner and in the shift mode and misses at func slow by 16.0 ps (TNS -73.7 ps, ``east_peer_up`` into tile 3's input queue), and the port-register check reads -35.9 to +16.9 ps (slow) and -19.5 to +13.9 ps (fast) against 15 ps.

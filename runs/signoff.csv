@@ -43,16 +43,31 @@ memory_tile,timed_endpoints,13676
 memory_tile,wire_length_um,242795
 quad-base,bench_cycles,49557
 quad-base,bench_mac_rate,1.9258
-quad-base,cell_area_um2,1308.29
-quad-base,core_area_um2,98167
-quad-base,die_area_um2,100386
+quad-base,cell_area_um2,1438.62
+quad-base,core_area_um2,98239.5
+quad-base,die_area_um2,100460
 quad-base,excepted_endpoints,96
 quad-base,exceptions,8
-quad-base,hold_slack_ns,-0.062463
+quad-base,hold_slack_ns,0.008546
 quad-base,max_delays_ns,1.0172
 quad-base,period_ns,1.0172
-quad-base,power_mw,123.908
-quad-base,setup_slack_ns,-0.321215
-quad-base,synth_cells,3999
+quad-base,power_mw,124.892
+quad-base,setup_slack_ns,0.01411
+quad-base,synth_cells,3996
 quad-base,timed_endpoints,7154
-quad-base,wire_length_um,442121
+quad-base,wire_length_um,401095
+quad-eco,bench_cycles,49557
+quad-eco,bench_mac_rate,1.9258
+quad-eco,cell_area_um2,1438.62
+quad-eco,core_area_um2,98239.5
+quad-eco,die_area_um2,100460
+quad-eco,excepted_endpoints,96
+quad-eco,exceptions,8
+quad-eco,hold_slack_ns,0.008546
+quad-eco,max_delays_ns,1.0172
+quad-eco,period_ns,1.0172
+quad-eco,power_mw,124.9
+quad-eco,setup_slack_ns,0.014128
+quad-eco,synth_cells,3996
+quad-eco,timed_endpoints,7154
+quad-eco,wire_length_um,401095

@@ -61,6 +61,7 @@ Open (each with its figure in `signoff/pending`):
 - flat timing -16.0 ps on tile 3's link inputs: the partitions' timing views are written without the constraints' derates (OpenSTA's `write_timing_model` sets them aside), so the quad's run on the views reads these inputs about 17 ps better at SS than flat timing, and its hold repair puts four hold buffers where three meet both checks; views with derates are the next change
 - the own port-register check at every level; the memory tile's after three different attempts
 - the quad's `levels` item, which read the memory tile's report of route 6's `make signoff` run (failed on `record` only) rather than its recorded run
+- the ECO quad's `frozen` check, which stops with an error because the ECO quad's database is the base quad's own (a `tool:` row; `make eco-quad` copies it only after the two tiles' pin orders compare equal)
 - release 1.0, which waits for the quad
 
 ## Building
