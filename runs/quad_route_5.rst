@@ -97,7 +97,7 @@ Sign-off
 - ``ir``: VSS passes; VDD reads 4.96% at the memory tile's single node, the ``tool:`` row
 - ``electrical``: 134 pins over 250 ps at SS, 121 at TT and 115 at FF, worst ``u_memory/tile1_req_wdata[24]`` at 0.838 ns
 - ``clocks``, ``crossings``, ``equiv``, ``lvs``, ``drc`` (on 211 of the die's 1,053 windows, as the command samples them at a top), ``gatesim``, ``bench``, ``coverage``, ``mutants``, ``power``, ``sdc`` and the structural checks pass
-- ``levels`` read the memory tile's last report in the build folder, that of route 6's ``make signoff`` run, which had failed only ``record`` (its recorded run was written to another folder); the compute tile's report, route 7's, passes
+- ``levels`` read the memory tile's last report in the build folder, that of route 6's ``make signoff`` run, which had failed only ``record`` (its recorded run was written to another folder); the compute tile's report, route 7's, passes. The memory tile's sign-off was then run again into the build folder (SIGNOFF PASS, 28 checks, ``record`` passing), and ``signoff run signoff/quad.toml --only levels`` passed both partitions, failing only on the ``quad:levels`` row, which is now removed
 
 The verdict was SIGNOFF FAIL with 23 checks passed, ``routing`` and ``slack`` failed on their stale rows, and ``ir``, ``electrical`` and ``levels`` open.
 Its figures are recorded in ``runs/signoff.csv`` (setup +14.1 ps, hold +8.5 ps, wire length 401,095 um against quad route 2's 442,121 um).

@@ -36,7 +36,7 @@ Quad figures are from quad route 5 (`runs/quad_route_5.rst`), the quad rebuilt f
 | Coverage | 90% of lines and branches | compute tile 99.7% and 99.0%, memory tile 100% and 100% | signoff, route 6 |
 | Mutants | 26 of 30 and 14 of 20 at each level | every mutant caught at both partitions | signoff, route 7 |
 | ECO size | at most 300 instances added or moved per ECO | 8 added, 0 moved (A and B together) | ECO route 2 |
-| Full sign-off | SIGNOFF PASS at every level | compute tile **SIGNOFF PASS** (27 checks), ECO compute tile **SIGNOFF PASS** (28 checks), memory tile **SIGNOFF PASS** (27 checks); quad and ECO quad not signed off (slew and the IR tool row) | route 7, ECO route 2, route 6, quad route 5 |
+| Full sign-off | SIGNOFF PASS at every level | compute tile **SIGNOFF PASS** (27 checks), ECO compute tile **SIGNOFF PASS** (28 checks), memory tile **SIGNOFF PASS** (28 checks); quad and ECO quad not signed off (slew and the IR tool row) | route 7, ECO route 2, route 6, quad route 5 |
 | Flat timing of the hierarchy | no negative slack | func slow setup -16.0 ps; func fast and shift at both corners pass | `flat-timing`, quad route 5 |
 
 ## Status
@@ -48,7 +48,8 @@ The figures come from stages run one after another on one build, with `-o` on th
 
 Closed:
 - the compute tile: **SIGNOFF PASS** on route 7. Route 6's hold miss at the load-return queue inputs and its clock slew at one port register, both from the tree stage's moves of port registers between leaves, are fixed by the post-route fix stage (`5_2_fix`) on the routed database: the register that hung on a branch net moved to a leaf, and 21 hold buffers went in, with 16 nets routed again to 0 violations
-- the memory tile: **SIGNOFF PASS** on route 6, with setup +15.4 ps and hold +5.7 ps
+- the memory tile: **SIGNOFF PASS** on route 6, with setup +15.4 ps and hold +5.7 ps, run again in this build's sign-off folder with `record` passing (28 checks)
+- the quad's `levels` check, which passes now that both partitions' reports in the build folder are SIGNOFF PASS (`signoff run --only levels`)
 - the ECO revision's compute tile: **SIGNOFF PASS** on ECO route 2, with frozen pins, pin order, outline and clock tree against route 7's tile, equivalence with the patched netlist, and 8 cells added; its own checks (the four-state reset check on the patched RTL and scan shift of its final netlist) pass
 - the quad's shift-mode hold at its scan inputs: the flow's shift-mode timing had left every register behind a clock gate untimed (OpenSTA passes no edge through a gate whose SE is held at 1), and now reads copies of the sequential libraries whose gates pass the clock; quad route 5 passes `slack` in every mode and corner
 - the quad's router leftovers beside the memory tile and its VSS drop at the clock's delay chains
@@ -60,7 +61,6 @@ Open (each with its figure in `signoff/pending`):
 - the quad's IR drop check, which draws each partition's power at one node at its centre; it stands as a `tool:` row with the grid's own strap calculation in its place (tried again with signoff 1.6d on quad route 5: VDD 4.96% at that node)
 - flat timing -16.0 ps on tile 3's link inputs: the partitions' timing views are written without the constraints' derates (OpenSTA's `write_timing_model` sets them aside), so the quad's run on the views reads these inputs about 17 ps better at SS than flat timing, and its hold repair puts four hold buffers where three meet both checks; views with derates are the next change
 - the own port-register check at every level; the memory tile's after three different attempts
-- the quad's `levels` item, which read the memory tile's report of route 6's `make signoff` run (failed on `record` only) rather than its recorded run
 - the ECO quad's `frozen` check, which stops with an error because the ECO quad's database is the base quad's own (a `tool:` row; `make eco-quad` copies it only after the two tiles' pin orders compare equal)
 - release 1.0, which waits for the quad
 
