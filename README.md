@@ -50,7 +50,7 @@ Closed:
 - the compute tile: **SIGNOFF PASS** on route 7. Route 6's hold miss at the load-return queue inputs and its clock slew at one port register, both from the tree stage's moves of port registers between leaves, are fixed by the post-route fix stage (`5_2_fix`) on the routed database: the register that hung on a branch net moved to a leaf, and 21 hold buffers went in, with 16 nets routed again to 0 violations
 - the memory tile: **SIGNOFF PASS** on route 6, with setup +15.4 ps and hold +5.7 ps, run again in this build's sign-off folder with `record` passing (28 checks)
 - the quad's `levels` check, which passes now that both partitions' reports in the build folder are SIGNOFF PASS (`signoff run --only levels`)
-- the ECO revision's compute tile: **SIGNOFF PASS** on ECO route 2, with frozen pins, pin order, outline and clock tree against route 7's tile, equivalence with the patched netlist, and 8 cells added; its own checks (the four-state reset check on the patched RTL and scan shift of its final netlist) pass
+- the ECO revision's compute tile: **SIGNOFF PASS** on ECO route 2, with frozen pins, pin order, outline and clock tree against route 7's tile, equivalence with the patched netlist, and 8 cells added; its own checks (the four-state reset check on the patched RTL, scan shift of its final netlist alone and through the quad) pass, and its flat timing reads as the base's (func slow -16.0 ps)
 - the quad's shift-mode hold at its scan inputs: the flow's shift-mode timing had left every register behind a clock gate untimed (OpenSTA passes no edge through a gate whose SE is held at 1), and now reads copies of the sequential libraries whose gates pass the clock; quad route 5 passes `slack` in every mode and corner
 - the quad's router leftovers beside the memory tile and its VSS drop at the clock's delay chains
 - the ECO quad: `make eco-quad` makes its database (the base quad's, used only while the ECO tile's pins equal the base tile's) and its GDS with the ECO tile's layout; `make signoff` now also signs off both ECO configurations and runs the ECO revision's own checks (`make eco-checks`)
