@@ -89,3 +89,5 @@ Sign-off
 
 The own checks on the final files: SLVT share 0% and pin order pass; the port-register check fails at the slow corner with -23.5 to +28.1 ps against 15 ps (-27.2 to +27.9 ps in route 6) and passes at the fast corner.
 Setup passes by 0.17 ps, so the next change on this tile must be judged against it.
+
+The layout picture of the final compute tile is ``compute_tile_route.png`` (route 7); its congestion map is route 6's, since the fix changed no global route.
