@@ -97,4 +97,4 @@ Own checks
 
 Both port-register misses and the compute tile's hold and clock slew misses come from the same stage: the tree stage's moves of port registers between leaves, which reach up to 120 um.
 The next pass gives the compute tile's load-return queue registers, which make up most of the late ones, a leaf of their own, and adds hold buffers after routing with the route of the physical ECO stage.
-``compute_tile_route.png``, ``memory_tile_route.png`` and the two congestion maps in ``runs/`` are from this route.
+``memory_tile_route.png`` and the two congestion maps in ``runs/`` are from this route; ``compute_tile_route.png`` is now route 7's.
