@@ -84,8 +84,10 @@ modes = ["func"]
 reason = "the memory tile registers are at most 12 bits wide and WRITE_STATUS adds bit 16, so the memory tile drives the other read bits constant 0 and its view has no arc for them"
 
 # FROZEN
-# Only the compute tile's views change in the ECO revision, so the quad keeps everything.
+# Only the compute tile's views change in the ECO revision, so the quad keeps everything. The ECO quad's
+# database is a copy of the base quad's, which the check refuses as a start of its own, so the start is
+# the base quad's DEF.
 [frozen]
-start = "build/quad/6_final.odb"
+start = "build/quad/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the ECO revision changes the compute tile alone"
