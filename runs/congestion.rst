@@ -74,6 +74,18 @@ This record follows the global router's overflow of each level from the first pl
      - CUGR's count: 952 nets with overflow, total wire overflow 1,481; 2 router violations, both against the M6 keep-out, and 0 after the post-route fix
      - Memory bus nets that M6 over the tiles cannot hold go round through the strips on M3, which leaves 134 slew pins (``runs/quad_route_5.rst``).
      - The post-route fix routed 85 nets again without the keep-outs. The slew pins are open.
+   * - quad trial, straight hops (route 7's views with derates)
+     -
+     -
+     - CUGR's count: 2,382 nets with overflow, total wire overflow 3,249; bus nets with a guide in a strip 312 of 1,716
+     - Every memory bus repeater at its memory pin's height, with the step to the tile's pin height between two repeaters in the channel beside the tile (``runs/quad_route_6.rst``).
+     - Stopped at global route and not kept: the 1,287 repeaters crowd the channels.
+   * - quad route 6 (route 7's views with derates)
+     -
+     -
+     - CUGR's count: 1,074 nets with overflow, total wire overflow 1,521; bus nets with a guide in a strip 164 of 1,287 (139 in quad route 5); 2 router violations against the M6 keep-out, 0 after the post-route fix
+     - M6 over the tiles is not full (523 signal nets against 1,537 free tracks over tile 0). The hops that step in height between channels go round through the strips, and 163 slew pins remain.
+     - Releasing the bus nets to the post-route repair was tried on quad route 5 and not kept (169 slew pins after its route).
 
-Maps of the last routes, from the global router's heat map of each level: ``compute_tile_congestion.png`` and ``memory_tile_congestion.png`` of route 6, and ``quad_congestion.png`` of quad route 2 (the map of quad route 5 was not taken within the session).
+Maps of the last routes, from the global router's heat map of each level: ``compute_tile_congestion.png`` and ``memory_tile_congestion.png`` of route 6, and ``quad_congestion.png`` of quad route 6. At the quad every partition reads as full, since the map counts their obstructions, so the channels and strips are what it shows.
 The maps of the first placements were not taken as heat maps; their placement pictures are ``compute_tile_place.png``, ``memory_tile_place.png`` and ``quad_place_1.png``.

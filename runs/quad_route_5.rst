@@ -108,4 +108,4 @@ The verdict was SIGNOFF FAIL with 25 checks passed.
 
 Own checks on quad route 5: scan shift passes on the placed quad and on the final netlists (44 chains), SLVT share 0%, pin order passes, flat timing passes at the fast corner and in the shift mode and misses at func slow by 16.0 ps (TNS -73.7 ps, ``east_peer_up`` into tile 3's input queue), and the port-register check reads -35.9 to +16.9 ps (slow) and -19.5 to +13.9 ps (fast) against 15 ps.
 
-The layout picture of the routed quad is ``quad_route.png`` (quad route 5).
+The layout picture of the routed quad, ``quad_route.png``, was quad route 5's until quad route 6 replaced it.

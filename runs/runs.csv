@@ -58,3 +58,12 @@ quad_route_5,2026-12-21,56f9888,quad,global route (CUGR),-54.3,-128.3,18.9,,,,95
 quad_route_5,2026-12-21,56f9888,quad,detailed route,,,,,2,,54 min on 8 threads; both against the M6 keep-out (net6420)
 quad_route_5,2026-12-21,15f3a6a,quad,post-route fix (routed),,,,,0,,shift mode at SS; 78 cells added and 4 resized; 85 nets routed again; 18.1 min on 14 threads
 quad_route_5,2026-12-21,15f3a6a,quad,final (LVT repair),14.1,0,13.7,,0,,shift hold +25.5 ps slow and +8.9 ps fast; signoff slack and routing pass; 134 slew pins
+quad_trial_straight_hops,2026-12-22,cc109d5,quad,clock tree,2.2,0,6.5,,,,memory bus repeaters at the memory pin's height and the step in the tile's channel: 1287 repeaters against 858
+quad_trial_straight_hops,2026-12-22,cc109d5,quad,global route (CUGR),-285.6,-3694.1,15.4,2382,,,stopped: bus nets with a guide in a strip 312 of 1716 against 164 of 1287; not kept
+quad_trial_bus_repair,2026-12-22,cc109d5,quad,post-route fix on quad route 5,,,,,0,,bus nets released to repair_design: 230 slew pins to 17 before routing; 226 nets routed again in 42 min
+quad_trial_bus_repair,2026-12-22,cc109d5,quad,final,-177.9,-177.9,0.7,,0,,169 slew pins against 134; memory tile into tile 3's response data; not kept
+quad_route_6,2026-12-22,cc109d5,quad,clock tree,4.0,0,8.3,,,,views with derated check arcs; 91 hold buffers; shift-mode hold -112.7/-60.8 to +48.5/+25.0 ps
+quad_route_6,2026-12-22,cc109d5,quad,global route (CUGR),-374.6,-1776.7,17.1,1074,,,configuration bus from the first stage into the bridge through the south strip
+quad_route_6,2026-12-22,cc109d5,quad,detailed route,,,,,2,,68 min on 8 threads; both against the M6 keep-out (bridge_wdata[15])
+quad_route_6,2026-12-22,d728c74,quad,post-route fix (routed),,,,,0,,shift mode at SS; 83 cells added and 6 resized; 92 nets routed again in a second session after DRT-1231
+quad_route_6,2026-12-22,d728c74,quad,final (LVT repair),-45.2,-64.4,13.2,,0,,east_peer_up into tile 3 behind three hold buffers; 163 slew pins; flat timing -52.9 ps

@@ -43,19 +43,19 @@ memory_tile,timed_endpoints,13676
 memory_tile,wire_length_um,242795
 quad-base,bench_cycles,49557
 quad-base,bench_mac_rate,1.9258
-quad-base,cell_area_um2,1438.62
+quad-base,cell_area_um2,1493.08
 quad-base,core_area_um2,98239.5
 quad-base,die_area_um2,100460
 quad-base,excepted_endpoints,96
 quad-base,exceptions,8
-quad-base,hold_slack_ns,0.008546
+quad-base,hold_slack_ns,0.013222
 quad-base,max_delays_ns,1.0172
 quad-base,period_ns,1.0172
-quad-base,power_mw,124.892
-quad-base,setup_slack_ns,0.01411
+quad-base,power_mw,124.625
+quad-base,setup_slack_ns,-0.050136
 quad-base,synth_cells,3996
 quad-base,timed_endpoints,7154
-quad-base,wire_length_um,401095
+quad-base,wire_length_um,404615
 quad-eco,bench_cycles,49557
 quad-eco,bench_mac_rate,1.9258
 quad-eco,cell_area_um2,1438.62
