@@ -186,6 +186,7 @@ Clocking
 
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock.
 Derates are 5% early and late on cells and nets, and 10% on the SRAMs, which have a typical view only.
+A partition's timing views carry the derates in their setup and hold arcs, timed again at each input, since OpenSTA's ``write_timing_model`` sets them aside. The quad derates the views' delay arcs as its own cells.
 
 ``cfg_clk`` is synchronous to ``core_clk``, so paths between them are ordinary single-cycle paths of one ``core_clk`` period at worst.
 The configuration bridge turns each access into a one-cycle strobe on ``core_clk``, so an access acts once in a partition.
