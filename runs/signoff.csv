@@ -58,16 +58,16 @@ quad-base,timed_endpoints,7154
 quad-base,wire_length_um,404615
 quad-eco,bench_cycles,49557
 quad-eco,bench_mac_rate,1.9258
-quad-eco,cell_area_um2,1438.62
+quad-eco,cell_area_um2,1493.08
 quad-eco,core_area_um2,98239.5
 quad-eco,die_area_um2,100460
 quad-eco,excepted_endpoints,96
 quad-eco,exceptions,8
-quad-eco,hold_slack_ns,0.008546
+quad-eco,hold_slack_ns,0.013222
 quad-eco,max_delays_ns,1.0172
 quad-eco,period_ns,1.0172
-quad-eco,power_mw,124.9
-quad-eco,setup_slack_ns,0.014128
+quad-eco,power_mw,124.633
+quad-eco,setup_slack_ns,-0.050119
 quad-eco,synth_cells,3996
 quad-eco,timed_endpoints,7154
-quad-eco,wire_length_um,401095
+quad-eco,wire_length_um,404615
