@@ -114,8 +114,10 @@ Own checks on quad route 6:
    * - port registers
      - core_clk -38.8 to +31.2 ps (slow), -20.5 to +11.7 ps (fast) against 15 ps; cfg_clk -3.6 to +5.7 ps
    * - scan shift
-     - 44 chains in the placed quad pass; the ECO tile's 8 chains in its final netlist pass
+     - 44 chains pass in the placed quad and in the final netlists (23 min), and through the quad with the ECO tile's final netlist; the ECO tile's 8 chains in its final netlist pass
    * - SLVT share, pin order
      - 0% in the synthesized and final netlists, pin order passes
+
+``make handoff`` then made the hand-off views of both revisions from this route. The quad's own Liberty views come from a script of their own, which does not yet derate their check arcs.
 
 The pictures in ``runs/`` are this route's: ``quad_route.png`` and ``quad_congestion.png``.

@@ -25,7 +25,7 @@ Quad figures are from quad route 6 (`runs/quad_route_6.rst`), the quad rebuilt f
 | Quad aspect | about 6.5 times as wide as tall | 806.5 x 124.5 um (6.48) | quad route 6 |
 | Channels | at most 10 um | 10 um | floorplan check |
 | SLVT share | at most 32% of cells | 0% at every level, also in the final netlists | `slvt-share-*`, route 7, quad route 6 |
-| Scan chains | 8 per partition, 4 at the top | every chain shifts in the placed database and the final netlist: 8 per partition, 44 through the quad (placed quad route 6, final netlists of quad route 5); the ECO tile's 8 chains (863 to 864 flops) | `scan-shift-*`, `eco-scan-shift` |
+| Scan chains | 8 per partition, 4 at the top | every chain shifts in the placed database and the final netlist: 8 per partition, 44 through the quad (quad route 6); the ECO tile's 8 chains (863 to 864 flops) | `scan-shift-*`, `eco-scan-shift` |
 | Clock slew at the typical corner | at most 60 ps | passes at every level and in both revisions | signoff, route 7, quad route 6 |
 | Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | compute tile -23.5 to +28.1 ps (slow; passes at fast), memory tile -17.8 to +11.9 ps; quad -38.8 to +31.2 ps | `port-clocks-*`, route 7, route 6, quad route 6 |
 | Static IR drop | 1% per partition, 2% top | compute tile and memory tile pass; quad VSS passes, VDD read at one node per partition (see Status) | signoff, route 7, quad route 6 |
@@ -53,7 +53,7 @@ Closed:
 - the partitions' timing views: OpenSTA's `write_timing_model` sets the constraints' derates aside, so the views' setup and hold arcs were optimistic (17 ps at SS on a tile link input). Each check arc now takes the derates, timed again at each input, and the quad's run on the views reads its worst input within 7.7 ps of flat timing, where quad route 5 read 30 ps better
 - the quad's shift-mode hold at its scan inputs, its router leftovers beside the memory tile, its VSS drop at the clock's delay chains, and its `levels` check
 - the ECO quad: `make eco-quad` makes its database (the base quad's, used only while the ECO tile's pins equal the base tile's) and its GDS with the ECO tile's layout; its `frozen` check passes against the base quad's DEF, and `make signoff` also signs off both ECO configurations and runs the ECO revision's own checks (`make eco-checks`)
-- the hand-off views target (`make handoff`) and the pin order check, which passes at every level
+- the hand-off views of both revisions (`make handoff`, made from quad route 6) and the pin order check, which passes at every level
 
 Open (each with its figure in `signoff/pending`):
 - the quad's setup: -50.1 ps at SS at tile 3's east_peer_up, 6 endpoints. The tile link inputs and two memory tile inputs carry three to five hold buffers from the tree stage's hold repair, and fast-corner hold at the worst of them is +46.1 ps. Timed with five of them bypassed, setup reads -13.3 ps at m_axis_tready with hold at least 13.2 ps in both modes, so the next change is a post-route step that takes such buffers out. The configuration bus into the bridge (-10.8 ps) runs under the memory tile through the south strip
@@ -61,6 +61,7 @@ Open (each with its figure in `signoff/pending`):
 - the quad's slew: 163 pins over 250 ps at SS. Memory bus hops that step in height between channels, and the configuration bus, go round through the strips on M3 and M4. Three attempts missed it: CUGR with critical nets, every repeater at its memory pin's height (twice the overflow at global route) and the bus nets released to the post-route repair (169 pins after its route)
 - the quad's IR drop check, which draws each partition's power at one node at its centre; it stands as a `tool:` row with the grid's own strap calculation in its place (tried again with signoff 1.6d on quad route 6: VDD 4.96% at that node)
 - the own port-register check at every level; the memory tile's after three different attempts
+- the quad's own hand-off Liberty, which its view script still writes with underated check arcs (the partitions' views take the derates)
 - release 1.0, which waits for the quad
 
 ## Building
