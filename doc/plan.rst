@@ -217,6 +217,44 @@ Delay buffers go in front of each tap and in front of ``cfg_clk``'s tree, and th
 ``cfg_clk`` is delayed after its gate and not before it, because OpenSTA gives a generated clock the slow corner's latency up to its source at the fast corner too, which showed as 300 ps hold misses at the fast corner that a session of one corner does not have.
 A branch late by wire and one padded by buffers part again at the fast corner, where buffers speed up and wires do not, so the remaining skew at the fast corner is left to hold repair.
 
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The quad times each partition from a Liberty view of each corner, written by OpenSTA's ``write_timing_model`` in a session of that corner alone.
+Its setup and hold arcs are single values, timed at the input slew that the partition's constraints give, and the quad cannot correct them for the slew of its own driver.
+With no slew at the inputs, the views read partition inputs 10 to 11 ps better than flat timing (route 8: ``m_axis_tready`` 12.1 ps of setup at 48 ps of slew, timed in the memory tile alone), and flat timing missed by 5.0 ps where the quad passed.
+
+The views are therefore timed at the slew that the quad gives at the partitions' inputs.
+We took the slew at each partition input buffer in route 8's flat timing, 1,485 inputs without ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Median
+     - 90%
+     - 95%
+     - View
+   * - slow
+     - 20.1 ps
+     - 66.1 ps
+     - 73.6 ps
+     - 75 ps
+   * - typical
+     - 13.0 ps
+     - 43.9 ps
+     - 49.3 ps
+     - 50 ps
+   * - fast
+     - 9.7 ps
+     - 32.6 ps
+     - 39.0 ps
+     - 40 ps
+
+Each view uses the 95% figure, rounded up.
+The inputs above it are the long memory-bus and link wires that the slew limit already lists (up to 387 ps), and a view at their slew would add about 100 ps to every input.
+At 48 ps the model's hold arc at ``m_axis_tready`` also grows (144.3 to 152.8 ps at the slow corner, 101.3 to 105.4 ps at the fast corner), so the views are no less pessimistic for hold than before.
+
 Port budgets
 ------------
 

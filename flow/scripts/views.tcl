@@ -19,6 +19,29 @@ if {[info exists ::env(OUTPUT_LEF)]} {
   set ::env(TIMING_VIEW) 1
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC)
+
+  # Data inputs
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && [get_name $port] ni $sources} {
+      lappend inputs $port
+    }
+  }
+
+  # IN-CONTEXT SLEW
+  # write_timing_model writes each check arc as one value, timed at the input slew that the constraints
+  # give, and the quad cannot correct it for the slew that its own driver gives at the pin. The data
+  # inputs therefore take the slew that 95% of the partitions' inputs see in the quad (plan, Partition
+  # timing views). The model times both setup and hold arcs at this slew.
+  set input_slew [dict get {slow 75 typical 50 fast 40} $::env(VIEW_CORNER)]
+  set_input_transition $input_slew $inputs
+
   set model_file [file rootname $::env(OUTPUT_LIB)].underated.lib
   write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $model_file
 
@@ -38,18 +61,6 @@ if {[info exists ::env(OUTPUT_LEF)]} {
   # takes the difference. The arcs timed without derates must equal the model's, or the step stops.
   source [file join [file dirname [info script]] model_checks.tcl]
   set model [read_model_checks $model_file]
-  set sources {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend sources [get_full_name $source]
-    }
-  }
-  set inputs {}
-  foreach port [get_ports *] {
-    if {[get_property $port direction] eq "input" && [get_name $port] ni $sources} {
-      lappend inputs $port
-    }
-  }
   set reference [model_check_clock $model]
   set period [get_property $reference period]
   set_input_delay 0 -clock $reference $inputs
