@@ -36,11 +36,37 @@ if {[info exists ::env(OUTPUT_LEF)]} {
 
   # IN-CONTEXT SLEW
   # write_timing_model writes each check arc as one value, timed at the input slew that the constraints
-  # give, and the quad cannot correct it for the slew that its own driver gives at the pin. The data
-  # inputs therefore take the slew that 95% of the partitions' inputs see in the quad (plan, Partition
-  # timing views). The model times both setup and hold arcs at this slew.
-  set input_slew [dict get {slow 75 typical 50 fast 40} $::env(VIEW_CORNER)]
-  set_input_transition $input_slew $inputs
+  # give, and the quad cannot correct it for the slew of its own driver. Each interface's inputs therefore
+  # take the slew that 95% of them see in the quad, at most the specification's 250 ps (plan, Partition
+  # timing views). Both setup and hold arcs are timed at it.
+  set slews [dict get {
+    slow {links 40 stream 30 memory 250 config 190 reset 120 scan 140}
+    typical {links 30 stream 20 memory 250 config 165 reset 75 scan 100}
+    fast {links 20 stream 15 memory 250 config 140 reset 50 scan 80}
+  } $::env(VIEW_CORNER)]
+  set interfaces {
+    links {north_* south_* east_* west_*}
+    stream {s_axis_* m_axis_*}
+    memory {mem_* tile*_req_*}
+    config {cfg_*}
+    reset {core_rst_n}
+    scan {scan_*}
+  }
+  foreach port $inputs {
+    set name [get_name $port]
+    set slew ""
+    dict for {interface patterns} $interfaces {
+      foreach pattern $patterns {
+        if {$slew eq "" && [string match $pattern $name]} {
+          set slew [dict get $slews $interface]
+        }
+      }
+    }
+    if {$slew eq ""} {
+      utl::error FLW 115 "input $name belongs to no interface of the view's slew table"
+    }
+    set_input_transition $slew $port
+  }
 
   set model_file [file rootname $::env(OUTPUT_LIB)].underated.lib
   write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $model_file
