@@ -148,6 +148,11 @@ proc quad_trunk {block partitions} {
 
 # Pads the taps and the gate so that every register meets the latest arrival
 proc quad_balance {block partitions} {
+  # The trunk runs in the south strip with few wires beside it, and is extracted at 0.116 fF and
+  # 19.3 ohm a micron where the estimate for M5 gives 0.172 fF. Balanced on that estimate, the east taps
+  # arrived up to 84 ps before the west ones once routed (route 8), so the balance, and the repairs after
+  # it, take the trunk's extracted figures.
+  set_wire_rc -clock -resistance 0.0193 -capacitance 0.116
   estimate_parasitics -placement
   set gate_clock ""
   set items {}
