@@ -214,6 +214,8 @@ With one tap for both strips, the tree below it crossed a partition and its cloc
 Each partition's clock pin has a tap of its own beside it, and the divider's clock gate takes the first trunk net beside the clock pin.
 Once the trees are built, every register of the quad is brought to one arrival, the latest that the trunk allows: the top's registers directly, and each partition's through the mean register arrival that its timing view states (the views' ``.clock`` file, written with the Liberty views).
 Delay buffers go in front of each tap and in front of ``cfg_clk``'s tree, and the chains are measured again after legalization, which had moved branches by up to 115 ps.
+The balance estimates clock wires at the trunk's extracted figures, 0.116 fF and 19.3 ohm a micron.
+The trunk runs in the south strip with few wires beside it, and balanced on M5's estimate of 0.172 fF the east taps arrived up to 84 ps before the west ones once routed, which spread the top's port registers over 70 ps (route 8).
 ``cfg_clk`` is delayed after its gate and not before it, because OpenSTA gives a generated clock the slow corner's latency up to its source at the fast corner too, which showed as 300 ps hold misses at the fast corner that a session of one corner does not have.
 A branch late by wire and one padded by buffers part again at the fast corner, where buffers speed up and wires do not, so the remaining skew at the fast corner is left to hold repair.
 
@@ -223,37 +225,54 @@ Partition timing views
 The quad times each partition from a Liberty view of each corner, written by OpenSTA's ``write_timing_model`` in a session of that corner alone.
 Its setup and hold arcs are single values, timed at the input slew that the partition's constraints give, and the quad cannot correct them for the slew of its own driver.
 With no slew at the inputs, the views read partition inputs 10 to 11 ps better than flat timing (route 8: ``m_axis_tready`` 12.1 ps of setup at 48 ps of slew, timed in the memory tile alone), and flat timing missed by 5.0 ps where the quad passed.
+One figure for every input, the slow corner's 95th percentile of 75 ps, went too far the other way: flat timing passed, but the quad read ``m_axis_tready``, which sees 32 ps, 9.5 ps worse than flat timing and missed by 5.6 ps (route 9).
 
-The views are therefore timed at the slew that the quad gives at the partitions' inputs.
-We took the slew at each partition input buffer in route 8's flat timing, 1,485 inputs without ``scan_en``:
+The views are therefore timed at the slew that the quad gives each interface.
+We took the slew at every partition input pin in route 9's flat timing, ``core_clk`` left out, and use the 95th percentile of each interface, rounded up to 5 ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Median
-     - 90%
-     - 95%
-     - View
-   * - slow
-     - 20.1 ps
-     - 66.1 ps
-     - 73.6 ps
-     - 75 ps
-   * - typical
-     - 13.0 ps
-     - 43.9 ps
-     - 49.3 ps
-     - 50 ps
-   * - fast
-     - 9.7 ps
-     - 32.6 ps
-     - 39.0 ps
-     - 40 ps
+   * - Interface
+     - Inputs
+     - Slow
+     - Typical
+     - Fast
+   * - links
+     - 592
+     - 38.5 ps, view 40
+     - 25.2 ps, view 30
+     - 18.3 ps, view 20
+   * - stream
+     - 131
+     - 28.3 ps, view 30
+     - 18.6 ps, view 20
+     - 13.6 ps, view 15
+   * - memory bus
+     - 572
+     - 331.0 ps, view 250
+     - 321.4 ps, view 250
+     - 316.9 ps, view 250
+   * - configuration
+     - 220
+     - 188.4 ps, view 190
+     - 160.1 ps, view 165
+     - 138.5 ps, view 140
+   * - reset
+     - 5
+     - 117.8 ps, view 120
+     - 74.9 ps, view 75
+     - 49.4 ps, view 50
+   * - scan
+     - 45
+     - 136.6 ps, view 140
+     - 97.6 ps, view 100
+     - 79.5 ps, view 80
 
-Each view uses the 95% figure, rounded up.
-The inputs above it are the long memory-bus and link wires that the slew limit already lists (up to 387 ps), and a view at their slew would add about 100 ps to every input.
-At 48 ps the model's hold arc at ``m_axis_tready`` also grows (144.3 to 152.8 ps at the slow corner, 101.3 to 105.4 ps at the fast corner), so the views are no less pessimistic for hold than before.
+The memory bus is held to the specification's 250 ps, since its inputs above that are the slew misses that ``signoff/pending`` lists.
+A view at their real slew would move every memory arc by about 20 ps to cover a fault that is fixed at its wires.
+The model's hold arcs grow with the slew too (``m_axis_tready`` at 48 ps: 144.3 to 152.8 ps at the slow corner, 101.3 to 105.4 ps at the fast corner), so a higher figure is pessimistic for setup and hold alike.
+Flat timing stays the judge of the pins above their interface's figure.
 
 Port budgets
 ------------
