@@ -107,7 +107,7 @@ Clocks
 ------
 
 ``core_clk`` enters at the west edge.
-Inside the quad it runs east on a trunk in the south strip, and every register of the quad, the top's and the partitions', is brought to one arrival at the slow corner (about 760 ps after the pin at the slow corner in route 8).
+Inside the quad it runs east on a trunk in the south strip, and every register of the quad, the top's and the partitions', is brought to one arrival at the slow corner (about 730 ps after the pin at the slow corner in route 10, 760 ps in route 8).
 Each partition's own tree gives this mean arrival at its registers after its clock pin, as written with its timing views of route 8:
 
 .. list-table::

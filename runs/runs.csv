@@ -78,3 +78,12 @@ route_8,2026-12-22,11a00ed,quad,detailed route,,,,,2,,24.7 min on 10 threads; bo
 route_8,2026-12-22,11a00ed,quad,hold-buffer trim (routed),8.6,0,11.4,,0,,two-corner session; 9 hold buffers removed; as quad trim 1
 route_8,2026-12-22,11a00ed,quad,final (LVT repair),3.7,0,8.8,,0,,SIGNOFF OPEN (26 checks; slew 162 pins and the IR tool row); ECO quad OPEN (27 checks); flat timing -5.0 ps
 quad_trial_trim_20,2026-12-22,11a00ed,quad,final,8.6,0,12.6,,0,,trim at a 20 ps setup margin on a copy of route 8: 13 buffers removed; flat timing -6.4 ps at m_axis_tready; not kept
+route_9,2026-12-22,ede34bb,quad,place,-20.5,-20.5,,,,,views at 75/50/40 ps of input slew; the core reset's fanout to u_bridge
+route_9,2026-12-22,ede34bb,quad,clock tree,-34.7,-34.7,5.3,,,,
+route_9,2026-12-22,ede34bb,quad,global route,-375.2,-2312.1,,1392,,,CUGR; nets with overflow
+route_9,2026-12-22,ede34bb,quad,final (LVT repair),-5.6,-5.6,11.5,,0,,sign-off timing only: setup -5.6 ps at m_axis_tready (pin sees 32 ps); slew 141 pins; flat timing passes (+6.5 ps); not kept
+quad_trial_clock,2026-12-22,ede34bb,quad,final (LVT repair),-15.8,-15.8,11.2,,0,,route 9 placement with the clock balance of cb650c1; port registers -22.9 to +13.8 ps slow and -30.6 to +19.6 ps fast; flat timing -3.6 ps
+route_10,2026-12-22,cb650c1,quad,clock tree,3.3,0,13.2,,,,views at each interface's slew; balance on the trunk's extracted figures
+route_10,2026-12-22,cb650c1,quad,global route,,,,1195,,,CUGR; nets with overflow
+route_10,2026-12-22,cb650c1,quad,detailed route,,,,,0,,32.7 min on 10 threads beside the trial's last stages
+route_10,2026-12-22,cb650c1,quad,final (LVT repair),5.0,0,11.6,,0,100460,SIGNOFF OPEN (26 checks; slew 147 pins and the IR tool row); setup +5.3 ps and hold +5.9 ps at sign-off; flat timing passes (+8.8 ps)

@@ -43,31 +43,31 @@ memory_tile,timed_endpoints,13676
 memory_tile,wire_length_um,242795
 quad-base,bench_cycles,49557
 quad-base,bench_mac_rate,1.9258
-quad-base,cell_area_um2,1492.45
+quad-base,cell_area_um2,1432.98
 quad-base,core_area_um2,98239.5
 quad-base,die_area_um2,100460
 quad-base,excepted_endpoints,96
 quad-base,exceptions,8
-quad-base,hold_slack_ns,0.008805
+quad-base,hold_slack_ns,0.005906
 quad-base,max_delays_ns,1.0172
 quad-base,period_ns,1.0172
-quad-base,power_mw,124.624
-quad-base,setup_slack_ns,0.003718
+quad-base,power_mw,124.789
+quad-base,setup_slack_ns,0.005251
 quad-base,synth_cells,3996
 quad-base,timed_endpoints,7154
-quad-base,wire_length_um,404254
+quad-base,wire_length_um,400830
 quad-eco,bench_cycles,49557
 quad-eco,bench_mac_rate,1.9258
-quad-eco,cell_area_um2,1492.45
+quad-eco,cell_area_um2,1432.98
 quad-eco,core_area_um2,98239.5
 quad-eco,die_area_um2,100460
 quad-eco,excepted_endpoints,96
 quad-eco,exceptions,8
-quad-eco,hold_slack_ns,0.008805
+quad-eco,hold_slack_ns,0.005906
 quad-eco,max_delays_ns,1.0172
 quad-eco,period_ns,1.0172
-quad-eco,power_mw,124.632
-quad-eco,setup_slack_ns,0.003718
+quad-eco,power_mw,124.797
+quad-eco,setup_slack_ns,0.005268
 quad-eco,synth_cells,3996
 quad-eco,timed_endpoints,7154
-quad-eco,wire_length_um,404254
+quad-eco,wire_length_um,400830
