@@ -25,16 +25,16 @@ The partitions' clock stage ran again at `cb650c1` and wrote byte-identical data
 | Quad aspect | about 6.5 times as wide as tall | 806.5 x 124.5 um (6.48) | route 8 |
 | Channels | at most 10 um | 10 um | floorplan check |
 | SLVT share | at most 32% of cells | 0% at every level, also in the final netlists | `slvt-share-*`, route 8 |
-| Scan chains | 8 per partition, 4 at the top | every chain shifts in the placed database and the final netlist: 8 per partition, 44 through the quad; the ECO tile's 8 chains (863 to 864 flops), alone and through the quad | `scan-shift-*`, `eco-scan-shift`, route 8 |
-| Clock slew at the typical corner | at most 60 ps | passes at every level and in both revisions | signoff, route 8 |
+| Scan chains | 8 per partition, 4 at the top | every chain shifts in the placed database and the final netlist: 8 per partition, 44 through the quad; the ECO tile's 8 chains (863 to 864 flops), alone and through the quad | `scan-shift-*`, `eco-scan-shift`, routes 8 and 10 |
+| Clock slew at the typical corner | at most 60 ps | passes at every level and in both revisions | signoff, routes 8 and 10 |
 | Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | compute tile -23.5 to +28.1 ps (slow; passes at fast), memory tile -17.8 to +11.9 ps (route 8), quad -25.9 to +17.2 ps (slow) and -32.7 to +9.9 ps (fast, route 10) | `port-clocks-*`, routes 8 and 10 |
 | Static IR drop | 1% per partition, 2% top | compute tile and memory tile pass; quad VSS passes, VDD read at one node per partition (see Status) | signoff, route 8 |
-| Routing, DRC, LVS | clean | 0 router violations at every level; `routing`, `drc` and `lvs` pass at every level | route 8 |
+| Routing, DRC, LVS | clean | 0 router violations at every level; `routing`, `drc` and `lvs` pass at every level | routes 8 and 10 |
 | Slew and capacitance | 250 ps | both partitions pass; quad 147 pins over at SS (memory bus hops and the configuration bus through the strips, see Status) | signoff, routes 8 and 10 |
 | MAC rate | at least 1.9 MACs per column per cycle | 1.926 | bench `workload` |
 | Load return | within 7 cycles | a slot fires on the data 6 cycles after the load | bench `banks` |
 | Coverage | 90% of lines and branches | compute tile 99.7% and 99.0%, memory tile 100% and 100% | signoff, route 8 |
-| Mutants | 26 of 30 and 14 of 20 at each level | every mutant caught at every level | signoff, route 8 |
+| Mutants | 26 of 30 and 14 of 20 at each level | every mutant caught at every level | signoff, routes 8 and 10 |
 | ECO size | at most 300 instances added or moved per ECO | 8 added, 0 moved (A and B together) | route 8 (as ECO route 2) |
 | Full sign-off | SIGNOFF PASS at every level | compute tile **SIGNOFF PASS** (28 checks), ECO compute tile **SIGNOFF PASS** (29 checks), memory tile **SIGNOFF PASS** (28 checks) on route 8; quad **SIGNOFF OPEN** (26 checks pass; slew and the IR tool row open), ECO quad **SIGNOFF OPEN** (27 checks pass, `frozen` among them; the same two rows open) on route 10 | routes 8 and 10 |
 | Flat timing of the hierarchy | no negative slack | pass in func and shift at both corners: func slow setup +8.8 ps, func fast hold +4.1 ps, the same with the ECO tile | `flat-timing`, `eco-flat-timing`, route 10 |
