@@ -372,93 +372,116 @@ At 114.48 um the cores are 144.5 x 112.3 um and 158.1 x 112.3 um, at 43.0% and 4
 - Compute tile: data SRAMs at the east edge, A in the north half and B in the south half (R0 and MX), pins facing west to the MAC array, with the east link pins passing between them. The code SRAM stands on the south edge beside the trigger unit, pins toward it. The trigger unit, register file and router are central, each link queue sits at its own edge, and the memory port, configuration and scan pins are on the west edge.
 - Memory tile: banks in two rows of four along the north and south edges, each with a pin channel on its west side. Stream logic is at the west edge, tile ports at the east edge, arbiters and crossbar between the rows.
 - Pins: north and south link pins are mirror pairs, so that each ``north_tx`` bit lies at the x of the matching ``south_rx`` bit and each ``north_rx`` bit at the x of the matching ``south_tx`` bit. Abutting quads then connect without routing. Inside the quad a tile's west link pins lie at the y of its east link pins.
-- Routing in the top: the memory buses of tiles 1 to 3 run on M6 over the tiles, with repeaters only in channels. About 570 signals cross tile 0.
+- Routing in the top: the memory buses of tiles 1 to 3 run on M6 over the tiles, each bit on a lane of its own, with repeaters only in channels (Memory bus lanes). About 570 signals cross tile 0.
 
-Power
------
+Memory bus lanes
+~~~~~~~~~~~~~~~~
 
-The compute tile has M1 and M2 rails with M5 straps, which are its supply pins.
-The memory tile adds M6 straps.
-The top has rails in the strips and channels, M6 straps over the compute tiles and M7 straps over the whole quad.
+Up to release 1.0 a compute tile's 143 memory pins sat in one band of about 20 um at the top of its west edge, and the memory tile's four tile ports were stacked one below the other on its east edge.
+Bus k therefore left the memory tile about 21k um below the pins that it serves, and each hop between repeaters stepped in height.
+Over a tile the top has only M6 (horizontal) and M7 (vertical), so the steps fell into the channels among the repeaters or went round through the strips on M3 and M4.
+Global route overflowed on 1,074 to 1,195 nets (quad routes 6 and 11), and 147 pins stayed over the slew limit after routing (route 12), most of them memory bus repeater inputs.
+In route 12 every one of the 858 repeater hops stepped 15 to 30 um, at a median slew of 167 ps and up to 666 ps at SS.
 
-We assume that the chip's M8 grid runs east to west at a pitch of 31.1 um, a quarter of the quad's height, so that every quad in the column sees the straps at the same offsets, and that it feeds the quad where it crosses our M7 straps.
+Each signal of a tile's memory port now has a lane group of four M4 tracks, 0.096 um apart on the partition edges:
 
-The static drop limit of 3% per rail is split as 1.0% inside each partition and 2.0% in the top, because the drops of the levels add.
-Macros count 3 mW for each 256 x 64 and 2 mW for each 128 x 64.
+- The compute tile's pin stands on the group's first track. The memory tile's pin for tile k stands on track k, so that tile 0's pin faces the compute tile's pin across channel 0 and the other three buses leave the memory tile on their own heights.
+- The quad places every repeater of a bus bit at the height of that bit's memory tile pin, so bus k runs on the M6 track beside it over every tile that it crosses. At tile k it arrives k tracks (at most 0.29 um) above its pin, a step that is taken beside the pin.
+- Groups keep 0.1 um clear of the quad's M6 straps over the tiles, which come in VDD and VSS pairs 0.672 um high every 5.376 um, the first 2.544 um above the tile's origin. The pdn stage stops if a strap stands anywhere else.
+- Requests (78 signals) fill the west edge from the top down, responses (65) from the bottom up. The west link pins keep their heights, where they face the east link pins between the data SRAMs, and the 95 control pins (configuration, clock, reset, scan) move to just above them at the link pins' pitch of 0.096 um.
 
-The top's M7 pitch follows from the partitions' current in the M6 straps that carry it to M7: the quad's own M6 straps over each compute tile, and the memory tile's M6 straps, which are its pins.
-A strap that is fed from the M7 straps at both ends of each span and carries j per micron drops j q (v / 2 + r q / 8) over a span q, where v is the M6 to M7 via and r the strap's resistance per micron.
-With the partitions' measured power (compute tile 18.2 mW, memory tile 47.4 mW at the typical corner, route 2 sign-off) and a margin of two, the memory tile's 18 VDD straps carry the most current per micron, and the top's 2% share (12.6 mV at 0.63 V) gives the M7 pitch.
-
-Scan
-----
-
-Scan is mux scan (SDFH), swapped in and stitched by location after synthesis, with eight chains in each partition and four in the top.
-A lockup latch is placed where a chain changes clock branch, and no chain ends on a synchronizer's first stage.
-The top's scan ports bring every chain out: bits 3:0 for the top, 11:4 for the memory tile and 19:12, 27:20, 35:28 and 43:36 for tiles 0 to 3.
-
-ECO design-in
--------------
-
-ECO A (a load fires only with two free load-return entries) changes the load trigger condition, with one flop and about 40 gates near the load/store unit.
-ECO B (the router keeps the last north or south credit for through traffic) changes the north and south output arbitration, with about 30 gates.
-The floorplan keeps free placement room around both, and the new flop joins a clock leaf and a scan chain there.
-
-RTL freeze
-----------
-
-The RTL is frozen as it stands in ``rtl/`` since commit ``2d7c1ba``, after the first pass of every level through clock trees, routing and sign-off (route 2).
-At freeze the levels synthesize to 34,198 cells for the compute tile, 13,518 for the memory tile and 4,004 for the top's own logic, so the quad holds 154,314 cells and 20 SRAMs.
+The figures that set this are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition
-     - Outline (um)
-     - Core (um)
-   * - compute tile
-     - 152.334 x 110.16
-     - 150.2 x 108.0
-   * - memory tile
-     - 165.834 x 110.16
-     - 163.7 x 108.0
-   * - quad
-     - 835.1 x 120.16
-     -
+   * - Item
+     - Figure
+   * - M6 tracks over a tile (pitch 0.064 um)
+     - 1,789, of which 21 strap pairs with their clearance take 294 (14 each), leaving 1,495
+   * - Groups between two straps
+     - 11, since (11 - 1) x 0.384 + 0.288 = 4.13 um fits in the 4.504 um gap
+   * - West edge, compute tile
+     - requests 75.5 to 113.1 um, control pins 61.8 to 70.9 um, link pins 53.7 to 60.7 um, responses 1.4 to 33.2 um
+   * - Lanes over tile 0
+     - 429 (buses 1 to 3), 47% of the free tracks within the two bands; the 94 other top nets that crossed tile 0 in route 12 keep the 42 um between the bands
+   * - Repeaters per channel
+     - channel 0: 195 (responses of buses 1 to 3); channel 1: 364 (requests of buses 1 to 3, responses of buses 2 and 3); channel 2: 221; channel 3: 78
+   * - Repeater area, channel 1
+     - 364 x 0.262 um2 = 95 um2 against 7.8 x 114.5 um of rows between the halos, and 234 of them (61 um2) in the request band, 21% of its 293 um2. Each group's three repeaters take 2.9 um of row over 1.4 rows of 7.8 um.
+   * - Repeater size
+     - BUFx12f. A hop from channel to channel is 157 um of M6 (1.86 kOhm, 27.6 fF). At SS the buffer gives 14 ps of output slew and 1.28 ps more for each fF of load, and the wire adds 0.88 R C, so a straight hop reaches about 14 + 1.28 x 28.6 + 45 = 96 ps against 250. It costs area only, 0.26 um2 a repeater.
 
-After freeze an RTL change needs a reason from a report, a review or a failing test.
-Two changes have been made since, each with its reason:
+The configuration stage fences in channels 1 and 3 stand from 10 um below the configuration pins to 1 um above them, 51.8 to 70.0 um in a tile's terms, and the core reset synchronizer's fence under stage 1 at 48.8 to 51.8 um, all between the two lane bands.
+The global route stage of the quad reports, for each run, the memory bus nets whose guides leave their lane (more than one gcell of 0.57 um from the heights of their pins), enter a strip, or run on M2 to M5 away from the height of a pin.
+Route 12's global route gave 183, 152 and 839 of its 1,289 bus nets.
 
-.. list-table::
-   :header-rows: 1
+Configuration bus
+~~~~~~~~~~~~~~~~~
 
-   * - Change
-     - Reason
-   * - The assertions wait until a reset has been held for four cycles (a ``reset_seen`` flag that only the checks read), in every module that has them.
-     - The gate-level runs of the sign-off start every flop at a random value, and the assertions acted before the first reset reached the partitions' registered reset, so every gate-level run stopped in its first cycle (route 2 sign-off, gatesim). The first change, a flag set in the first reset cycle, covered the seven modules whose checks were concurrent assertions; the route 3 sign-off then stopped on the immediate assertions of seven more modules, and on the compute tile's synthesized netlist at 2 ns, because the quad's reset synchronizer, itself started at random, can release the partitions' reset for a cycle before the real reset arrives. The flag now needs four reset cycles in a row.
-   * - The stream writer registers the bank of a beat taken into an empty buffer one-hot, gated by ``s_axis_tvalid`` in one gate, in place of the take, the lead flag and the bank index that were decoded after the flops.
-     - The memory tile missed setup by 19.8 ps at 21 registers of the stream reader's bank select, 14 levels of logic from the writer's take through the bank arbiters (route 2). The arbiters now start from flops and one OR.
+The memory tile blocks M1 to M6, and M7 over it runs north to south only, so every top net that runs east to west past it must use the 5 um strips.
+In route 12's global route 316 nets ran in the strips along the memory tile: the configuration write bus and read data between the AXI4-Lite bridge in the west strip and tile 0's configuration pins and the configuration stages in channels 1 and 3, with the 253 repair buffers that placement put on them, the partitions' scan inputs, the clock trunk and the core reset.
+The router took many of them on M2 and M4 (``wire6378/A`` at 0.984 ns in quad route 6).
+The buffers were spaced for the placement's estimate, and the routed strip wires were longer and on thinner layers.
 
-After both changes the levels synthesize to 34,351 cells for the compute tile, 14,121 for the memory tile and 4,004 for the top's own logic.
+We tried a bound on the repair's wire length.
+An M2 wire driven by a BUFx4 at SS reaches 200 ps of slew (the 250 ps limit less 20%) at about 115 um: the driver gives 21 ps with no load and 3.6 ps more for each fF (0.185 fF per um of wire and about 1 fF of sink pins), and the wire itself adds 0.88 r c L^2 with r = 46 Ohm and c = 0.185 fF per um.
+On M4 the same slew is reached at about 148 um, so the quad's repair was set to buffer every wire longer than 80 um.
+The trial (route 13) made it worse. The estimate runs straight over the tiles and the memory tile, where no cell can stand, so the new buffers were legalized into the strips, and 437 buffered nets and 318 configuration stage nets then ran along the north strip over tiles 0 to 2.
+Global route overflowed by 6,420 and a configuration read path missed setup by 650 ps, against 832 and 231 ps without the bound, so it is not kept.
 
-ECO stage
----------
+A net whose estimate runs straight over a partition gets buffers that are legalized into a strip, up to 62 um from where the estimate put them.
+The post-route fix repairs slew on the extracted parasitics of every net but the memory buses, routes the new buffers' nets and extracts again until no such net is over the limit (Post-route fix).
+The configuration stages themselves stand beside the configuration pins, which now lie in the middle of a tile's west edge, and their paths to the bridge in the west strip are the quad's worst at global route (-231 ps in the route 13 trial), so the next step is a stage placement that shortens the run past the memory tile.
 
-The physical ECO runs on the routed compute tile as a stage of its own.
-The patched RTL is synthesized with the base settings, and both netlists are simulated with 16,384 random patterns from the same registers, ports and macro outputs, so that nets of the same function match whatever their names.
-Where the register inputs, outputs and module boundaries differ, the stage either moves a gate input to logic that already exists or copies the new logic from the patched netlist, checks the result on a second pattern set, places the new cells beside the cells they connect to, and routes the touched nets again.
-ECO A adds one flop (``nearly_full_if_grown``, on the clock leaf and behind the scan chain position of ``occupancy_grew``) and three gates, and ECO B six gates.
-The check of the patch is by simulation; the sign-off's equivalence check on the ECO revision proves it.
-
-Post-route fix
+Timing margins
 --------------
 
-The last misses of a routed partition or of the quad are fixed on the routed database before the LVT repair, in the same way as an ECO (``5_2_fix``).
-A register whose clock pin hangs on a net that also drives clock buffers moves to the leaf of the nearest register under the same clock root.
-Slew and hold are then repaired on the extracted parasitics, the new cells are legalized with every other cell locked, and only the nets that changed, with any net that the router left a violation on, are routed again.
-The compute tile repairs its functional mode at both corners with 5 ps of hold margin.
-The quad repairs its shift mode at the slow corner alone with its 25 ps margin, since its scan inputs' budgets count from the register nearest the mean arrival at the corners that a session loads, and sign-off loads one.
-Every shift-mode repair and report reads copies of the sequential libraries in which the clock gates pass the clock whatever ENA and SE are, because OpenSTA passes no edge through a gate whose SE is held at 1 and would leave every register behind a gate untimed.
+Route 12 and a second clean build of commit ``401204f`` on a replacement machine, both on the same thread counts, matched to the digit through the compute tile's clock tree and parted at its global route.
+The memory tile matched at every stage.
+Their figures set the margins that the stages aim at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 12
+     - Second build
+     - Spread
+   * - compute tile, global route setup
+     - -0.2 ps
+     - +0.2 ps
+     - 0.4 ps
+   * - compute tile, global route hold (fast)
+     - -0.8 ps
+     - +2.4 ps
+     - 3.2 ps
+   * - compute tile, sign-off setup
+     - +0.167 ps
+     - +3.8 ps
+     - 3.6 ps
+   * - compute tile, sign-off hold (fast)
+     - +4.064 ps
+     - -5.6 ps
+     - post-route fix routed none of its buffers' nets
+   * - quad after the hold-buffer trim, setup
+     - +5.3 ps
+     - -8.1 ps
+     - 13.4 ps, from the compute tile's views
+   * - flat timing, func slow setup and fast hold
+     - +8.8 and +4.1 ps
+     - -5.5 and -6.6 ps
+     - 14.3 and 10.7 ps, from the compute tile
+
+The second build's logs are not kept, so its figures stand as they were reported.
+
+- The compute tile's setup repairs (tree, global route and the LVT repair) aim at 5 ps, the 3.6 ps spread at sign-off rounded up with the 1 ps by which the LVT repair's timing and sign-off's differ.
+- The compute tile's post-route fix repairs hold on extracted parasitics to 11 ps: the 9.7 ps spread at sign-off and the 1.0 ps by which its timing read better than sign-off in route 12, rounded up. It extracts and times again after every pass (Post-route fix).
+- The memory tile keeps its 10 ps setup margin, which both builds met to the digit.
+- The quad's hold-buffer trim keeps 14 ps of setup and 11 ps of hold, the quad's setup spread and flat timing's hold spread rounded up (Hold-buffer trim).
+
+A level is closed with margin when its sign-off slacks are at least the spread at its own figures: 3.6 ps of setup and 9.7 ps of hold for the compute tile and its ECO revision, 13.4 ps of setup for the quad, 14.3 ps of setup and 10.7 ps of hold for flat timing, and no negative slack for the memory tile, whose builds did not differ.
+The second build's hold miss came with a post-route fix that routed none of its buffers, so these targets stand until two clean builds with the extracting fix show a smaller spread.
 
 Hold-buffer trim
 ----------------
@@ -466,12 +489,13 @@ Hold-buffer trim
 The tree stage repairs the quad's hold on placement parasitics, and its setup guard times the same parasitics.
 After routing, the hold buffers that it put on tile link inputs and stream inputs were no longer needed for hold but made those inputs miss setup (quad route 6: -50.1 ps at ``u_tile3/east_peer_up`` with +46.1 ps of fast hold at the pin).
 The quad therefore takes such buffers out after the LVT repair (``5_4_trim``), on the extracted parasitics, in the functional mode at the slow and fast corners together.
-For every endpoint under 8 ps of setup slack, hold buffers on its worst path are bypassed one at a time while every endpoint that the buffer reaches keeps 10 ps of hold, and the path's cells are then sized within their family where hold keeps that margin and the total negative slack does not grow.
+For every endpoint under 14 ps of setup slack, hold buffers on its worst path are bypassed one at a time while every endpoint that the buffer reaches keeps 11 ps of hold, and the path's cells are then sized within their family where hold keeps that margin and the total negative slack does not grow.
 Only the removed buffers' and resized cells' nets are routed again.
 
 The margins come from what the stage's session cannot see.
 Sign-off times one corner a session, which moves the register that the port budgets count from, and reads port paths about 5 ps worse in setup and 2.5 ps worse in hold (route 8: 4.9 and 2.6 ps).
-The 8 ps setup margin covers that shift, and the 10 ps hold margin covers it with the longer net that a removed buffer leaves.
+Up to route 12 the margins were 8 ps of setup, which covered that shift, and 10 ps of hold, which covered it with the longer net that a removed buffer leaves.
+They are now the spreads between two clean builds, rounded up (Timing margins), which cover the shift as well.
 A 20 ps margin, which would also cover the 10 to 11 ps by which the views read partition inputs better than flat timing, was tried on route 8 and not kept, because hold at ``m_axis_tready`` leaves no buffer to remove and the sizing made that input worse in flat timing.
 
 Release

@@ -165,6 +165,12 @@ eco-scan-shift: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/5_2_route.odb $(BUILD)/quad/
 	scripts/scan_shift compute_tile --netlist $(ECO_BUILD)/6_final.v --chains $(ECO_BUILD)/scan_chains.txt
 	scripts/scan_shift quad --netlist $(BUILD)/quad/6_final.v --chains $(BUILD)/quad/scan_chains.txt $(eco_quad_chains)
 
-eco-flat-timing: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef
-	$(MAKE) --no-print-directory flat-timing FINAL_NETLIST_compute_tile=$(ECO_BUILD)/6_final.v \
-	  FINAL_SPEF_compute_tile=$(ECO_BUILD)/6_final.spef CHECK_LOGS=$(ECO_CHECK_LOGS)
+# The ECO runs are rules of this make, so that one make builds each database once. A sub-make for them
+# built the quad's stages a second time while this one was building them.
+.PHONY: $(FLAT_RUNS:%=eco-flat-timing-%)
+eco-flat-timing: $(FLAT_RUNS:%=eco-flat-timing-%)
+	@echo "flat_timing: PASS, func and shift at the slow and fast corners, with the ECO tile"
+
+$(FLAT_RUNS:%=eco-flat-timing-%): eco-flat-timing-%: $(call flat_inputs,$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/6_final.spef)
+	@mkdir -p $(ECO_CHECK_LOGS)
+	$(call own_check,flat_timing $(subst -, ,$*),$(ECO_CHECK_LOGS)/flat_timing_$*.log,$(call flat_timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/6_final.spef))

@@ -55,6 +55,13 @@ PORT_ZONE := 16.0
 QUAD_STRIP := 10.0
 QUAD_CHANNEL := 10.0
 QUAD_NORTH_STRIP := 5.0
+# Memory bus lanes: the quad's M6 straps over a compute tile (first strap's lower edge from the partition's
+# origin, pitch and pair height, um), the room kept from them, and the pitch of a lane group's pins
+LANE_STRAP_START := 2.544
+LANE_STRAP_PITCH := 5.376
+LANE_STRAP_HEIGHT := 0.672
+LANE_CLEARANCE := 0.1
+LANE_PIN_PITCH := 0.096
 
 # PDN
 IR_DROP_BUDGET := 0.01
@@ -74,6 +81,8 @@ PLACE_DENSITY := 0.60
 # The memory tile's scan lockup latches drive their next chain member across the tile, and one such input
 # read 255 ps at sign-off after repair to the 250 ps limit (route 3), so its repair aims 15% lower.
 memory_tile_SLEW_MARGIN := 15
+# A level may bound the repair's wire length in um (MAX_WIRE_LENGTH in its settings). The quad's trial at
+# 80 um put the buffers of wires over the partitions into the strips (route 13), so no level sets it.
 
 # CLOCK TREE
 CTS_LIBRARY := asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
@@ -100,6 +109,9 @@ DELAY_BUFFER := BUFx2_ASAP7_75t_L
 # The trunk's own buffer delays the quad's branches, so that they keep their ratio at the fast corner
 quad_DELAY_BUFFER := BUFx12f_ASAP7_75t_L
 SETUP_MARGIN := 0
+# Two clean builds of one commit ended 3.6 ps apart in the compute tile's sign-off setup (plan, Timing
+# margins), so its repairs aim that much above zero.
+compute_tile_SETUP_MARGIN := 5
 # A tile port's request input into a clock gate's enable missed by 3.1 ps after the memory tile's route 4, with every
 # cell on it already LVT, so the memory tile repairs setup with margin before routing.
 memory_tile_SETUP_MARGIN := 10
@@ -137,6 +149,7 @@ FILL_CELLS := $(foreach flavour,L R,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_
 # SETTINGS OF EACH LEVEL
 # A level takes LEVEL_NAME where it exists, else NAME.
 shared_settings := UTILIZATION AREA_ALLOWANCE PARTITION_HEIGHT CORE_MARGIN MACRO_HALO HOLD_ROOM CHANNEL_LIMIT \
+  LANE_STRAP_START LANE_STRAP_PITCH LANE_STRAP_HEIGHT LANE_CLEARANCE LANE_PIN_PITCH \
   TAP_DISTANCE TAP_CELL TOP_LAYER IR_DROP_BUDGET POWER_ACTIVITY PDN_MARGIN SCAN_CHAINS SYNC_FIRST_STAGE PLACE_DENSITY
 compute_tile_settings := SRAM_A SRAM_B
 memory_tile_settings := PORT_ZONE SLEW_MARGIN
@@ -209,8 +222,11 @@ $(BUILD)/stages/%/2_3_pdn.stamp: $(BUILD)/%/2_2_scan.odb FORCE
 $(BUILD)/%/2_3_pdn.odb: $(BUILD)/stages/%/2_3_pdn.stamp
 	$(call run_stage,pdn,$(BUILD)/$*/2_2_scan.odb)
 
+# The quad's own placement steps are in a script of their own, so that changing them leaves the partitions'
+# placement stamps as they are.
+PLACE_SCRIPTS_quad := $(STAGE_SCRIPTS)/quad_place.tcl
 $(BUILD)/stages/%/3_place.stamp: $(BUILD)/%/2_3_pdn.odb FORCE
-	$(call content_stamp,build/$*/2_3_pdn.odb $(STAGE_SCRIPTS)/place.tcl $(STAGE_SCRIPTS)/scan.tcl $(call func_sdc,$*) $(PARTITION_LIBS_$*),echo "$(call early_settings,$*)")
+	$(call content_stamp,build/$*/2_3_pdn.odb $(STAGE_SCRIPTS)/place.tcl $(STAGE_SCRIPTS)/scan.tcl $(PLACE_SCRIPTS_$*) $(call func_sdc,$*) $(PARTITION_LIBS_$*),echo "$(call early_settings,$*)")
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/scan_chains.txt: $(BUILD)/stages/%/3_place.stamp
 	$(call run_stage,place,$(BUILD)/$*/2_3_pdn.odb,SCAN_STEP=stitch SCAN_CHAINS_FILE=$(BUILD)/$*/scan_chains.txt)
@@ -253,9 +269,10 @@ quad_FIX_MODE := shift
 FIX_CORNERS := slow fast
 quad_FIX_CORNERS := slow
 FIX_SLEW := 1
-# The compute tile's last hold misses (-6.3 ps, route 6) are repaired with margin for the final
-# extraction; the quad's scan inputs with the margin of its other hold repairs.
-FIX_HOLD_MARGIN := 5
+# The compute tile's last hold misses are repaired with the hold spread between two clean builds at
+# sign-off (9.7 ps) and the difference between this stage's timing and sign-off's (1.0 ps, route 12),
+# rounded up (plan, Timing margins); the quad's scan inputs with the margin of its other hold repairs.
+FIX_HOLD_MARGIN := 11
 quad_FIX_HOLD_MARGIN := 25
 # A session that a pin without access point stops (DRT-1231) lists the pin's net for the next one
 FIX_SESSIONS := 4
@@ -322,11 +339,11 @@ $(BUILD)/%/5_3_repair.odb: $(BUILD)/stages/%/5_3_repair.stamp
 # cells of those paths, where hold keeps its margin (trim_hold.tcl); only the changed nets are routed
 # again. The tree stage's hold repair timed placement parasitics and left three to five hold buffers on
 # the quad's link and stream inputs (quad route 6: -50.1 ps at u_tile3/east_peer_up in sign-off, with
-# +43.6 ps of fast hold at the pin). The session loads both corners, where sign-off loads one: port paths
-# read about 5 ps better in setup and 2.5 ps better in hold here, which the margins cover (ps).
+# +43.6 ps of fast hold at the pin). The margins are the quad's setup spread between two clean builds
+# (13.4 ps) and flat timing's hold spread (10.7 ps), rounded up (plan, Timing margins).
 TRIM_LEVELS := quad
-TRIM_SETUP_MARGIN := 8
-TRIM_HOLD_MARGIN := 10
+TRIM_SETUP_MARGIN := 14
+TRIM_HOLD_MARGIN := 11
 # Hold buffers by their leaf name, as the hold repair names them (a regular expression of the whole name)
 TRIM_BUFFERS := hold[0-9]+
 trim_settings = TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) \
@@ -380,6 +397,21 @@ $(BUILD)/stages/%/congestion.png: $(BUILD)/%/5_1_grt.odb $(STAGE_SCRIPTS)/conges
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(STAGE_SCRIPTS)/congestion.tcl > $(BUILD)/stages/$*/congestion.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/stages/$*/congestion.log; exit 1; }
 	@echo "congestion map of $*: $@"
+
+# The quad's global route on each layer in its channels and strips, with a table of every gcell's usage
+$(BUILD)/stages/quad/channel_map.png: $(BUILD)/quad/5_1_grt.odb $(STAGE_SCRIPTS)/channel_map.tcl $(STAGE_SCRIPTS)/channel_map.py \
+    $(STAGE_SCRIPTS)/corners.tcl $(PARTITION_SLOW_LIBS_quad) $(PARTITION_FAST_LIBS_quad)
+	@mkdir -p $(@D)
+	@env $(platform_settings) $(call level_settings,quad) INPUT_DB=$< MAP_TABLE=$(@D)/channel_map.txt \
+	  PARTITION_SLOW_LIBS='$(PARTITION_SLOW_LIBS_quad)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS_quad)' \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(STAGE_SCRIPTS)/channel_map.tcl > $(@D)/channel_map.log 2>&1 \
+	  || { tail -n 20 $(@D)/channel_map.log; exit 1; }
+	@$(KLAYOUT) -zz -rd table=$(@D)/channel_map.txt -rd picture=$@ -r $(STAGE_SCRIPTS)/channel_map.py >> $(@D)/channel_map.log 2>&1 \
+	  || { tail -n 20 $(@D)/channel_map.log; exit 1; }
+	@grep "^channel map" $(@D)/channel_map.log
+
+.PHONY: channel-map-quad
+channel-map-quad: $(BUILD)/stages/quad/channel_map.png
 
 .PHONY: $(LEVELS:%=picture-%) $(LEVELS:%=final-picture-%) $(LEVELS:%=congestion-%)
 $(LEVELS:%=picture-%): picture-%: $(BUILD)/stages/%/3_place.png

@@ -86,22 +86,25 @@ endef
 FLAT_INSTANCES := quad:quad u_tile0:compute_tile u_tile1:compute_tile u_tile2:compute_tile u_tile3:compute_tile \
   u_memory:memory_tile
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
+# $(call flat_file,LEVEL,KIND,SUFFIX,TILE_FILE) is a level's final file, or TILE_FILE for the compute tile
+# where it is given (the ECO revision's)
+flat_file = $(if $(and $(4),$(filter compute_tile,$(1))),$(4),$(call final_output,$(1),$(2),$(3)))
 flat_parasitics = $(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair))) \
-  $(call final_output,$(lastword $(subst :, ,$(pair))),SPEF,spef))
+  $(call flat_file,$(lastword $(subst :, ,$(pair))),SPEF,spef,$(1)))
+flat_inputs = $(foreach level,$(LEVELS),$(call flat_file,$(level),NETLIST,v,$(1)) $(call flat_file,$(level),SPEF,spef,$(2)))
 
-# $(call flat_timing,MODE,CORNER)
+# $(call flat_timing,MODE,CORNER,TILE_NETLIST,TILE_SPEF)
 flat_timing = env FLAT_TOP=quad FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/quad.$(1).sdc \
   FLAT_LIBS='$(strip $(call corner_libs,$(2)))' \
-  FLAT_NETLISTS='$(foreach level,$(LEVELS),$(call final_output,$(level),NETLIST,v))' \
-  FLAT_PARASITICS='$(strip $(flat_parasitics))' SKIP_PARASITICS=$(SKIP_PARASITICS) \
+  FLAT_NETLISTS='$(foreach level,$(LEVELS),$(call flat_file,$(level),NETLIST,v,$(3)))' \
+  FLAT_PARASITICS='$(strip $(call flat_parasitics,$(4)))' SKIP_PARASITICS=$(SKIP_PARASITICS) \
   $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing $(FLAT_RUNS:%=flat-timing-%)
 flat-timing: $(FLAT_RUNS:%=flat-timing-%)
 	@echo "flat_timing: PASS, func and shift at the slow and fast corners"
 
-$(FLAT_RUNS:%=flat-timing-%): flat-timing-%: \
-    $(foreach level,$(LEVELS),$(call final_output,$(level),NETLIST,v) $(call final_output,$(level),SPEF,spef))
+$(FLAT_RUNS:%=flat-timing-%): flat-timing-%: $(call flat_inputs)
 	$(call own_check,flat_timing $(subst -, ,$*),$(CHECK_LOGS)/flat_timing_$*.log,$(call flat_timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))))
 
 # The tile's parasitics in the case leave out one of its nets.

@@ -175,7 +175,8 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
-repair_design -slew_margin $slew_margin
+set wire_options [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
+repair_design -slew_margin $slew_margin {*}$wire_options
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # The quad's hold repair stopped at the stock limit of buffers, a fifth of its instances (RSZ-0060, quad
 # route 3), since most of its cells are the port registers whose inputs need the buffers.

@@ -339,9 +339,112 @@ proc facing_link_pins {side} {
   return $pins
 }
 
+# MEMORY BUS LANES
+# Each signal of a tile's memory port has a lane group of four M4 tracks, LANE_PIN_PITCH apart: the compute
+# tile's pin stands on the first, and the memory tile's pin for tile k on the k-th. The quad's repeaters
+# stand at the memory tile's pin heights, so bus k runs straight on the M6 track beside them over every
+# tile it crosses. Groups keep clear of the quad's M6 straps over the tiles. Requests fill the west edge
+# from the top down, and responses from the bottom up, around the link and control pins.
+proc strap_overlap {low high} {
+  set start $::env(LANE_STRAP_START)
+  set pitch $::env(LANE_STRAP_PITCH)
+  set room $::env(LANE_CLEARANCE)
+  set n [expr {int(floor(($low - $start) / $pitch))}]
+  foreach k [list [expr {$n - 1}] $n [expr {$n + 1}]] {
+    set strap_low [expr {$start + $k * $pitch - $room}]
+    set strap_high [expr {$start + $k * $pitch + $::env(LANE_STRAP_HEIGHT) + $room}]
+    if {$high > $strap_low && $low < $strap_high} {
+      return [list $strap_low $strap_high]
+    }
+  }
+  return {}
+}
+
+# Heights of COUNT groups on M4 tracks, from FROM toward TO (down when TO is lower)
+proc lane_groups {count from to} {
+  set track 0.048
+  set offset 0.012
+  set span [expr {3 * $::env(LANE_PIN_PITCH)}]
+  set step [expr {4 * $::env(LANE_PIN_PITCH)}]
+  set down [expr {$to < $from}]
+  if {$down} {
+    set y [expr {floor(($from - $span - $offset) / $track + 1e-6) * $track + $offset}]
+  } else {
+    set y [expr {ceil(($from - $offset) / $track - 1e-6) * $track + $offset}]
+  }
+  set groups {}
+  while {[llength $groups] < $count} {
+    set strap [strap_overlap $y [expr {$y + $span}]]
+    if {$strap ne {}} {
+      lassign $strap strap_low strap_high
+      if {$down} {
+        set y [expr {floor(($strap_low - $span - $offset) / $track + 1e-6) * $track + $offset}]
+      } else {
+        set y [expr {ceil(($strap_high - $offset) / $track - 1e-6) * $track + $offset}]
+      }
+      continue
+    }
+    if {($down && $y < $to) || (!$down && $y + $span > $to)} {
+      utl::error FLW 7 "[llength $groups] of $count memory lane groups fit between [format %.3f $from] and [format %.3f $to] um"
+    }
+    lappend groups $y
+    set y [expr {$down ? $y - $step : $y + $step}]
+  }
+  return $groups
+}
+
+# Group height of every memory port signal by its name after the port prefix (req_addr[0] and so on)
+proc memory_lanes {low high} {
+  set block [ord::get_db_block]
+  set requests {}
+  set responses {}
+  foreach pin [ports mem_*] {
+    set signal [string range $pin 4 end]
+    if {[string match req_* $signal]} {
+      lappend requests $signal
+    } else {
+      lappend responses $signal
+    }
+  }
+  if {[llength $requests] == 0} {
+    # The memory tile has no mem_ ports, so it takes the names from tile 0's port
+    foreach pin [ports tile0_*] {
+      set signal [string range $pin 6 end]
+      if {[string match req_* $signal]} {
+        lappend requests $signal
+      } else {
+        lappend responses $signal
+      }
+    }
+  }
+  # Data bits take the outer groups and the controls the inner ones, nearest the memory tile's port logic
+  # in the middle of its east edge. With every request in dictionary order, tile 2's req_valid stood 37 um
+  # above its clock gates and missed setup by 10 ps (route 13).
+  set lanes [dict create]
+  set requests [concat [lsort -dictionary [lsearch -all -inline -glob $requests req_wdata*]] \
+    [lsort -dictionary [lsearch -all -inline -glob -not $requests req_wdata*]]]
+  foreach signal $requests y [lane_groups [llength $requests] $high $low] {
+    dict set lanes $signal $y
+  }
+  set responses [concat [lsort -dictionary [lsearch -all -inline -glob $responses rsp_data*]] \
+    [lsort -dictionary [lsearch -all -inline -glob -not $responses rsp_data*]]]
+  foreach signal $responses y [lane_groups [llength $responses] $low $high] {
+    dict set lanes $signal $y
+  }
+  return $lanes
+}
+
+proc place_lane_pins {prefix lanes lane} {
+  foreach signal [dict keys $lanes] {
+    set y [expr {[dict get $lanes $signal] + $lane * $::env(LANE_PIN_PITCH)}]
+    set die [[ord::get_db_block] getDieArea]
+    set x [expr {$prefix eq "mem_" ? [um [$die xMin]] : [um [$die xMax]]}]
+    place_pin -pin_name $prefix$signal -layer M4 -location [list $x $y] -force_to_die_boundary
+  }
+}
+
 set vertical_layer M3
 set horizontal_layer M4
-set port_pitch 0.144
 set link_pitch 0.096
 set top_pin [expr {$y1 - 0.3}]
 
@@ -350,9 +453,6 @@ switch $design {
     set sram_a [instances_of fakeram_256x64 $::env(SRAM_A)]
     set sram_b [instances_of fakeram_256x64 $::env(SRAM_B)]
     set code_sram [instances_of fakeram7_128x64]
-    set memory_pins [ports mem_*]
-    place_pin_row $memory_pins west $horizontal_layer $top_pin -$port_pitch
-
     # East link pins pass between data SRAMs A and B, and the west link pins stand at the same heights.
     set gap_middle [expr {([um [[$sram_a getBBox] yMin]] + [um [[$sram_b getBBox] yMax]]) / 2}]
     set east_pins [link_pins east]
@@ -360,9 +460,25 @@ switch $design {
     place_pin_row $east_pins east $horizontal_layer $link_start -$link_pitch
     place_pin_row [facing_link_pins west] west $horizontal_layer $link_start -$link_pitch
 
+    # Control pins stand just above the west link pins, the request lanes above them and the response
+    # lanes below the link pins.
     set control_pins [concat [ports cfg_*] core_clk core_rst_n scan_en [ports scan_in*] [ports scan_out*]]
-    set control_start [expr {$gap_middle - [llength $east_pins] * $link_pitch / 2 - 2.0}]
-    place_pin_row $control_pins west $horizontal_layer $control_start -$port_pitch
+    set control_start [expr {$link_start + $link_pitch + 1.0}]
+    set control_end [expr {$control_start + ([llength $control_pins] - 1) * $link_pitch}]
+    place_pin_row $control_pins west $horizontal_layer $control_start $link_pitch
+    set lanes [memory_lanes [expr {$y0 + 0.3}] [expr {$y1 - 0.3}]]
+    set lowest_request [tcl::mathfunc::min {*}[lmap signal [dict keys $lanes] {
+      expr {[string match req_* $signal] ? [dict get $lanes $signal] : 1e9}}]]
+    set highest_response [tcl::mathfunc::max {*}[lmap signal [dict keys $lanes] {
+      expr {[string match req_* $signal] ? -1e9 : [dict get $lanes $signal]}}]]
+    set link_low [expr {$link_start - ([llength $east_pins] - 1) * $link_pitch}]
+    if {$lowest_request < $control_end + 1.5 || $highest_response > $link_low - 1.0} {
+      utl::error FLW 8 [format "memory lanes overlap the control or link pins: requests from %.3f, responses to %.3f um" \
+        $lowest_request $highest_response]
+    }
+    place_lane_pins mem_ $lanes 0
+    utl::info FLW 9 [format "memory lanes: requests %.3f to %.3f um, responses to %.3f um, control pins %.3f to %.3f um" \
+      $lowest_request [expr {$y1 - 0.3}] $highest_response $control_start $control_end]
 
     # North and south link pins spread over the span between the code SRAM and the data SRAMs, clear of
     # both hold-buffer strips.
@@ -374,13 +490,11 @@ switch $design {
     place_pin_row [facing_link_pins south] south $vertical_layer $span_west $north_pitch
   }
   memory_tile {
-    # Tile port K faces tile K's memory port: tile 0 at the heights of a compute tile's memory pins,
-    # the other three below it.
-    set start $top_pin
-    foreach tile {tile0 tile1 tile2 tile3} {
-      set tile_pins [ports ${tile}_*]
-      place_pin_row $tile_pins east $horizontal_layer $start -$port_pitch
-      set start [expr {$start - [llength $tile_pins] * $port_pitch - 0.5}]
+    # Tile port K takes lane K of each group, so that tile 0's pins face a compute tile's memory pins and
+    # the other three buses leave on their own lanes.
+    set lanes [memory_lanes [expr {$y0 + 0.3}] [expr {$y1 - 0.3}]]
+    foreach tile {tile0 tile1 tile2 tile3} lane {0 1 2 3} {
+      place_lane_pins ${tile}_ $lanes $lane
     }
 
     set west_pins [concat [ports s_axis_*] [ports m_axis_*] [ports cfg_*] core_clk core_rst_n scan_en \

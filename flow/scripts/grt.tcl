@@ -83,6 +83,69 @@ set report [open $report_file w]
 puts $report "instances [llength [$block getInsts]]"
 close $report
 report_slack $report_file
+# MEMORY BUS LANES
+# A bus net keeps its lane when every guide stays within a gcell of the heights of its pins, outside the
+# strips, and runs on M2 to M5 only at the height of a pin, into the pin or its via stack.
+if {$design eq "quad"} {
+  set gcell [expr {[lindex [[$block getGCellGrid] getGridY] 1] - [lindex [[$block getGCellGrid] getGridY] 0]}]
+  set tile [[$block findInst u_tile0] getBBox]
+  set bus_nets {}
+  foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[string match memory_repeater_* $name]
+          || ([regexp {^u_tile[123]$} $name] && [string match mem_* [[$iterm getMTerm] getName]])} {
+        lappend bus_nets $net
+        break
+      }
+    }
+  }
+  set off_lane {}
+  set in_strip {}
+  set low_layer {}
+  foreach net $bus_nets {
+    set ys {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend ys [$box yMin] [$box yMax]
+      lappend pins $box
+    }
+    # Guides are whole gcells, so the band runs from the gcell below the lowest pin's to the one above the highest
+    set origin [lindex [[$block getGCellGrid] getGridY] 0]
+    set low [expr {$origin + (([tcl::mathfunc::min {*}$ys] - $origin) / $gcell - 1) * $gcell}]
+    set high [expr {$origin + (([tcl::mathfunc::max {*}$ys] - $origin) / $gcell + 2) * $gcell}]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box yMin] < $low || [$box yMax] > $high} {
+        lappend off_lane [$net getName]
+      }
+      if {[$box yMin] < [$tile yMin] || [$box yMax] > [$tile yMax]} {
+        lappend in_strip [$net getName]
+      }
+      if {[[$guide getLayer] getRoutingLevel] <= 5} {
+        set near 0
+        foreach pin $pins {
+          if {[$box yMin] >= $origin + (([$pin yMin] - $origin) / $gcell - 1) * $gcell
+              && [$box yMax] <= $origin + (([$pin yMax] - $origin) / $gcell + 2) * $gcell} {
+            set near 1
+          }
+        }
+        if {!$near} {
+          lappend low_layer [$net getName]
+        }
+      }
+    }
+  }
+  set report [open $report_file a]
+  puts $report "memory bus nets [llength $bus_nets]"
+  foreach {title names} [list "off their lanes" $off_lane "in a strip" $in_strip "on M2 to M5 away from the height of a pin" $low_layer] {
+    set names [lsort -unique $names]
+    puts $report "memory bus nets $title [llength $names]: [lrange $names 0 4]"
+  }
+  close $report
+}
+
 sta::redirect_file_append_begin $report_file
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1

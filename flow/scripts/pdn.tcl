@@ -163,6 +163,47 @@ if {$design ne "quad"} {
 pdngen
 global_connect
 
+# LANE CHECK
+# The partitions' memory pins leave the quad's M6 straps over the compute tiles their tracks, at the
+# strap positions of the LANE settings, so every strap must stand in one of those places.
+if {$design eq "quad"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set misplaced 0
+  foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "compute_tile"} {
+      continue
+    }
+    set box [$tile getBBox]
+    foreach net_name {VDD VSS} {
+      set straps 0
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          # Via stacks leave short M6 pads, which are not straps
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6" || [$wire getDY] < 0.2 * $dbu
+              || [$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax]} {
+            continue
+          }
+          incr straps
+          set low [expr {([$wire yMin] - [$box yMin]) / double($dbu) - $::env(LANE_STRAP_START)}]
+          set high [expr {([$wire yMax] - [$box yMin]) / double($dbu) - $::env(LANE_STRAP_START)}]
+          set slot [expr {floor($low / $::env(LANE_STRAP_PITCH) + 1e-6)}]
+          if {$low < $slot * $::env(LANE_STRAP_PITCH) - 1e-3
+              || $high > $slot * $::env(LANE_STRAP_PITCH) + $::env(LANE_STRAP_HEIGHT) + 1e-3} {
+            incr misplaced
+          }
+        }
+      }
+      if {$straps == 0} {
+        utl::error FLW 27 "no $net_name strap on M6 crosses [$tile getName]"
+      }
+    }
+  }
+  if {$misplaced > 0} {
+    utl::error FLW 25 "$misplaced M6 straps over the compute tiles stand outside the lane settings' strap places"
+  }
+  utl::info FLW 26 "M6 straps over the compute tiles stand in their lane settings' places"
+}
+
 # SUPPLY CHECK
 set unconnected 0
 foreach inst [$block getInsts] {
