@@ -155,24 +155,24 @@ The reviewer recomputed the track, pin, repeater and area figures and found them
      - Covered by
    * - The compute tile's hold target (3.2 ps) came from the spread at global route. The two builds' sign-off hold read +4.064 and -5.6 ps, 9.7 ps apart, so a build closed at +4 ps could read -0.7 ps when rebuilt.
      - serious
-     - The compute tile closes at 9.7 ps of hold, and its post-route fix repairs to 11 ps on extracted parasitics.
-     - route 13
+     - The compute tile closes at 9.7 ps of hold, and its post-route fix repairs to 11 ps.
+     - route 13 (9.3 ps at sign-off, missed)
    * - The quad and flat timing were held to the compute tile's spreads, while their own were 13.4 ps (quad setup), 14.3 ps (flat setup) and 10.7 ps (flat hold). Route 12 met the smaller targets and its twin build missed by up to 8.1 ps.
      - serious
      - Each level closes at its own spread.
-     - route 13
+     - not yet run (the quad was not routed in route 13)
    * - The hold-buffer trim kept 8 ps of setup and 10 ps of hold, below the 13.4 and 10.7 ps spreads, so a quad trimmed to +8 ps could read -5.4 ps when rebuilt.
      - serious
      - The trim keeps 14 ps of setup and 11 ps of hold.
-     - route 13
+     - not yet run (the quad was not routed in route 13)
    * - The plan's 159 ps median for a straight M6 hop needs a BUFx12f three times weaker than its Liberty data. With that figure a BUFx4 would reach 231 ps on 80 um of M2.
      - serious
      - The 159 ps figure did not come from straight hops. Route 12's 858 hops all stepped 15 to 30 um (median 167 ps). The plan now derives the straight hop from the Liberty data (about 96 ps) and states the driver's own 21 ps in the strip derivation.
-     - route 13 slew report
+     - route 12's slews, read in route 13
    * - A configuration net whose placement estimate runs over the memory tile gets buffers that are legalized into a strip up to 62 um away, and its route (about 130 um) passes 200 ps.
      - serious
-     - The post-route fix repairs slew on the extracted parasitics of every net but the memory buses, routes the new buffers' nets and extracts again until none is over the limit.
-     - route 13 post-route fix
+     - The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets; its rework extracts again until none is over the limit (not yet in the flow).
+     - not yet run (the quad was not routed in route 13)
    * - The strip derivation gave 115 um for 200 ps but its stated terms sum to 176 ps there.
      - minor
      - The driver's 21 ps at no load and the sink pins' 1 fF, which were left out of the text, are stated.

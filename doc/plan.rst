@@ -414,7 +414,8 @@ The figures that set this are:
 
 The configuration stage fences in channels 1 and 3 stand from 10 um below the configuration pins to 1 um above them, 51.8 to 70.0 um in a tile's terms, and the core reset synchronizer's fence under stage 1 at 48.8 to 51.8 um, all between the two lane bands.
 The global route stage of the quad reports, for each run, the memory bus nets whose guides leave their lane (more than one gcell of 0.57 um from the heights of their pins), enter a strip, or run on M2 to M5 away from the height of a pin.
-Route 12's global route gave 183, 152 and 839 of its 1,289 bus nets.
+Route 12's global route gave 180, 152 and 632 of its 1,289 bus nets, and route 13's, with the lanes, 192, 118 and 272 at an overflow of 2,493 on 684 nets.
+The lanes do not yet hold. M6 over tile 0 is at about 40% of its tracks in the response band, so the detours are the global router's choice and not a lack of tracks, and the quad is not routed until they do (route 13).
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -431,8 +432,96 @@ The trial (route 13) made it worse. The estimate runs straight over the tiles an
 Global route overflowed by 6,420 and a configuration read path missed setup by 650 ps, against 832 and 231 ps without the bound, so it is not kept.
 
 A net whose estimate runs straight over a partition gets buffers that are legalized into a strip, up to 62 um from where the estimate put them.
-The post-route fix repairs slew on the extracted parasitics of every net but the memory buses, routes the new buffers' nets and extracts again until no such net is over the limit (Post-route fix).
+The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets. Extracting again until no such net is over the limit is part of its rework, which is not yet in the flow (Post-route fix).
 The configuration stages themselves stand beside the configuration pins, which now lie in the middle of a tile's west edge, and their paths to the bridge in the west strip are the quad's worst at global route (-231 ps in the route 13 trial), so the next step is a stage placement that shortens the run past the memory tile.
+
+Power
+-----
+
+The compute tile has M1 and M2 rails with M5 straps, which are its supply pins.
+The memory tile adds M6 straps.
+The top has rails in the strips and channels, M6 straps over the compute tiles and M7 straps over the whole quad.
+
+We assume that the chip's M8 grid runs east to west at a pitch of 31.1 um, a quarter of the quad's height, so that every quad in the column sees the straps at the same offsets, and that it feeds the quad where it crosses our M7 straps.
+
+The static drop limit of 3% per rail is split as 1.0% inside each partition and 2.0% in the top, because the drops of the levels add.
+Macros count 3 mW for each 256 x 64 and 2 mW for each 128 x 64.
+
+The top's M7 pitch follows from the partitions' current in the M6 straps that carry it to M7: the quad's own M6 straps over each compute tile, and the memory tile's M6 straps, which are its pins.
+A strap that is fed from the M7 straps at both ends of each span and carries j per micron drops j q (v / 2 + r q / 8) over a span q, where v is the M6 to M7 via and r the strap's resistance per micron.
+With the partitions' measured power (compute tile 18.2 mW, memory tile 47.4 mW at the typical corner, route 2 sign-off) and a margin of two, the memory tile's 18 VDD straps carry the most current per micron, and the top's 2% share (12.6 mV at 0.63 V) gives the M7 pitch.
+
+Scan
+----
+
+Scan is mux scan (SDFH), swapped in and stitched by location after synthesis, with eight chains in each partition and four in the top.
+A lockup latch is placed where a chain changes clock branch, and no chain ends on a synchronizer's first stage.
+The top's scan ports bring every chain out: bits 3:0 for the top, 11:4 for the memory tile and 19:12, 27:20, 35:28 and 43:36 for tiles 0 to 3.
+
+ECO design-in
+-------------
+
+ECO A (a load fires only with two free load-return entries) changes the load trigger condition, with one flop and about 40 gates near the load/store unit.
+ECO B (the router keeps the last north or south credit for through traffic) changes the north and south output arbitration, with about 30 gates.
+The floorplan keeps free placement room around both, and the new flop joins a clock leaf and a scan chain there.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in ``rtl/`` since commit ``2d7c1ba``, after the first pass of every level through clock trees, routing and sign-off (route 2).
+At freeze the levels synthesize to 34,198 cells for the compute tile, 13,518 for the memory tile and 4,004 for the top's own logic, so the quad holds 154,314 cells and 20 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Outline (um)
+     - Core (um)
+   * - compute tile
+     - 152.334 x 110.16
+     - 150.2 x 108.0
+   * - memory tile
+     - 165.834 x 110.16
+     - 163.7 x 108.0
+   * - quad
+     - 835.1 x 120.16
+     -
+
+After freeze an RTL change needs a reason from a report, a review or a failing test.
+Two changes have been made since, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The assertions wait until a reset has been held for four cycles (a ``reset_seen`` flag that only the checks read), in every module that has them.
+     - The gate-level runs of the sign-off start every flop at a random value, and the assertions acted before the first reset reached the partitions' registered reset, so every gate-level run stopped in its first cycle (route 2 sign-off, gatesim). The first change, a flag set in the first reset cycle, covered the seven modules whose checks were concurrent assertions; the route 3 sign-off then stopped on the immediate assertions of seven more modules, and on the compute tile's synthesized netlist at 2 ns, because the quad's reset synchronizer, itself started at random, can release the partitions' reset for a cycle before the real reset arrives. The flag now needs four reset cycles in a row.
+   * - The stream writer registers the bank of a beat taken into an empty buffer one-hot, gated by ``s_axis_tvalid`` in one gate, in place of the take, the lead flag and the bank index that were decoded after the flops.
+     - The memory tile missed setup by 19.8 ps at 21 registers of the stream reader's bank select, 14 levels of logic from the writer's take through the bank arbiters (route 2). The arbiters now start from flops and one OR.
+
+After both changes the levels synthesize to 34,351 cells for the compute tile, 14,121 for the memory tile and 4,004 for the top's own logic.
+
+ECO stage
+---------
+
+The physical ECO runs on the routed compute tile as a stage of its own.
+The patched RTL is synthesized with the base settings, and both netlists are simulated with 16,384 random patterns from the same registers, ports and macro outputs, so that nets of the same function match whatever their names.
+Where the register inputs, outputs and module boundaries differ, the stage either moves a gate input to logic that already exists or copies the new logic from the patched netlist, checks the result on a second pattern set, places the new cells beside the cells they connect to, and routes the touched nets again.
+ECO A adds one flop (``nearly_full_if_grown``, on the clock leaf and behind the scan chain position of ``occupancy_grew``) and three gates, and ECO B six gates.
+The check of the patch is by simulation; the sign-off's equivalence check on the ECO revision proves it.
+
+Post-route fix
+--------------
+
+The last misses of a routed partition or of the quad are fixed on the routed database before the LVT repair, in the same way as an ECO (``5_2_fix``).
+A register whose clock pin hangs on a net that also drives clock buffers moves to the leaf of the nearest register under the same clock root.
+Slew and hold are then repaired on the extracted parasitics, the new cells are legalized with every other cell locked, and only the nets that changed, with any net that the router left a violation on, are routed again.
+The compute tile repairs its functional mode at both corners with 11 ps of hold margin (Timing margins).
+The stage routes its buffers once and does not time the routed result again. In a second clean build of route 12's flow it routed none of the nets of its 6 hold buffers, which sat on input-port nets, and the final stage read -5.8 ps of hold as before the fix. In route 13's first pass it read +10.5 ps before its route and -3.3 ps after.
+The stage must time its repair on the routed parasitics, route every net that it touched, extract and time again, repeat until the margin holds, and stop make when it ends with negative slack. That rework is not yet in the flow.
+The quad repairs its shift mode at the slow corner alone with its 25 ps margin, since its scan inputs' budgets count from the register nearest the mean arrival at the corners that a session loads, and sign-off loads one.
+Every shift-mode repair and report reads copies of the sequential libraries in which the clock gates pass the clock whatever ENA and SE are, because OpenSTA passes no edge through a gate whose SE is held at 1 and would leave every register behind a gate untimed.
 
 Timing margins
 --------------

@@ -103,3 +103,17 @@ route_12,2026-12-23,b6a326a,quad,global route,,,,1195,,,CUGR; nets with overflow
 route_12,2026-12-23,b6a326a,quad,detailed route,,,,,0,,30.5 min on 10 threads
 route_12,2026-12-23,b6a326a,quad,final (LVT repair),5.0,0,11.6,,0,100460,SIGNOFF OPEN (27 checks; slew 147 pins and the IR tool row); setup +5.3 ps and hold +5.9 ps at sign-off; flat timing passes (+8.8 ps)
 route_12,2026-12-23,5b0bc94,quad,ECO quad,5.3,0,5.9,,0,100460,SIGNOFF OPEN (28 checks; the same two rows); eco-checks pass
+route_13,2026-12-23,uncommitted,memory_tile,final (first lane order),-10.0,-32.9,6.6,,0,,tile2_req_valid into its clock gates 37 um from the pin; controls moved inside
+route_13,2026-12-23,uncommitted,compute_tile,final (first lane order),7.7,0,-3.3,,0,,post-route fix read +10.5 ps of hold before its route
+route_13,2026-12-23,4654245,compute_tile,global route,0.2,0,3.6,0,,,lanes with controls inside
+route_13,2026-12-23,4654245,compute_tile,final (LVT repair),5.1,0,9.9,,0,16809,SIGNOFF PASS (29 checks); setup +2.949 ps and hold +9.338 ps at sign-off
+route_13,2026-12-23,4654245,compute_tile,ECO,2.9,0,9.3,,0,16809,SIGNOFF PASS (30 checks); 8 cells added
+route_13,2026-12-23,4654245,memory_tile,global route,1.2,0,10.2,0,,,lanes with controls inside
+route_13,2026-12-23,4654245,memory_tile,final (LVT repair),10.2,0,10.3,,0,18298,SIGNOFF PASS (29 checks); setup +10.3 ps and hold +10.3 ps at sign-off
+route_13,2026-12-23,4654245,quad,global route,-211.5,-1370.1,14.2,2493,,,CUGR; 684 nets with overflow; bus nets 192 off lane 118 in a strip 272 on M2 to M5; not routed
+quad_trial_13a,2026-12-23,uncommitted,quad,global placement,,,,,,,RSZ-2008 in timing-driven rebuffering at input388 (s_axis_tvalid) with the new pins; port nets left alone since
+quad_trial_13b,2026-12-23,uncommitted,quad,global route,-650.1,-3657.9,18.7,6420,,,repair wires bounded at 80 um; not kept
+quad_trial_13c,2026-12-23,uncommitted,quad,global route,-231.1,-1641.1,17.8,832,,,no bound; bus nets 168 off lane 104 in a strip 251 on M2 to M5
+quad_trial_13d,2026-12-23,uncommitted,quad,global route,-251.9,-1617.3,,887,,,30% critical nets; 149 84 236
+quad_trial_13e,2026-12-23,uncommitted,quad,global route,-317.1,-3678.4,17.1,2684,,,repeaters beside the channel straps; 256 193 320; not kept
+quad_trial_13f,2026-12-23,uncommitted,quad,global route,-392.3,-6549.4,,,,,FastRoute; 806 off lane 653 in a strip; overflow iterations stopped

@@ -395,26 +395,16 @@ proc lane_groups {count from to} {
 
 # Group height of every memory port signal by its name after the port prefix (req_addr[0] and so on)
 proc memory_lanes {low high} {
-  set block [ord::get_db_block]
+  # The memory tile has no mem_ ports, so it takes the names from tile 0's port
+  set prefix [expr {[llength [ports mem_*]] > 0 ? "mem_" : "tile0_"}]
   set requests {}
   set responses {}
-  foreach pin [ports mem_*] {
-    set signal [string range $pin 4 end]
+  foreach pin [ports ${prefix}*] {
+    set signal [string range $pin [string length $prefix] end]
     if {[string match req_* $signal]} {
       lappend requests $signal
     } else {
       lappend responses $signal
-    }
-  }
-  if {[llength $requests] == 0} {
-    # The memory tile has no mem_ ports, so it takes the names from tile 0's port
-    foreach pin [ports tile0_*] {
-      set signal [string range $pin 6 end]
-      if {[string match req_* $signal]} {
-        lappend requests $signal
-      } else {
-        lappend responses $signal
-      }
     }
   }
   # Data bits take the outer groups and the controls the inner ones, nearest the memory tile's port logic
