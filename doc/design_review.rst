@@ -171,7 +171,7 @@ The reviewer recomputed the track, pin, repeater and area figures and found them
      - route 12's slews, read in route 13
    * - A configuration net whose placement estimate runs over the memory tile gets buffers that are legalized into a strip up to 62 um away, and its route (about 130 um) passes 200 ps.
      - serious
-     - The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets; its rework extracts again until none is over the limit (not yet in the flow).
+     - The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets; it extracts again and repeats while one is over the limit.
      - not yet run (the quad was not routed in route 13)
    * - The strip derivation gave 115 um for 200 ps but its stated terms sum to 176 ps there.
      - minor

@@ -432,7 +432,7 @@ The trial (route 13) made it worse. The estimate runs straight over the tiles an
 Global route overflowed by 6,420 and a configuration read path missed setup by 650 ps, against 832 and 231 ps without the bound, so it is not kept.
 
 A net whose estimate runs straight over a partition gets buffers that are legalized into a strip, up to 62 um from where the estimate put them.
-The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets. Extracting again until no such net is over the limit is part of its rework, which is not yet in the flow (Post-route fix).
+The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets. It then extracts again and repeats while a slew violator is left (Post-route fix).
 The configuration stages themselves stand beside the configuration pins, which now lie in the middle of a tile's west edge, and their paths to the bridge in the west strip are the quad's worst at global route (-231 ps in the route 13 trial), so the next step is a stage placement that shortens the run past the memory tile.
 
 Power
@@ -519,7 +519,10 @@ A register whose clock pin hangs on a net that also drives clock buffers moves t
 Slew and hold are then repaired on the extracted parasitics, the new cells are legalized with every other cell locked, and only the nets that changed, with any net that the router left a violation on, are routed again.
 The compute tile repairs its functional mode at both corners with 11 ps of hold margin (Timing margins).
 The stage routes its buffers once and does not time the routed result again. In a second clean build of route 12's flow it routed none of the nets of its 6 hold buffers, which sat on input-port nets, and the final stage read -5.8 ps of hold as before the fix. In route 13's first pass it read +10.5 ps before its route and -3.3 ps after.
-The stage must time its repair on the routed parasitics, route every net that it touched, extract and time again, repeat until the margin holds, and stop make when it ends with negative slack. That rework is not yet in the flow.
+The stage therefore now runs up to three passes. Each repairs slew and then hold on the routed parasitics, with only the changed nets estimated, routes every net that lost its wire during the edits, extracts the block in a session of its own and times it again, and swaps the cells of paths that miss setup to LVT.
+It repeats while setup is negative, hold is under its margin or a slew violator is left, and stops make with an error (FLW-0102) when setup or hold is negative after its last pass.
+On route 12's routed compute tile it ended after two passes at +1.9 ps of setup and +5.3 ps of hold with a 5 ps margin, figures that a fresh extraction of its database repeated exactly, and with a 15 ps margin it stopped on -2.2 ps of setup after three passes.
+It has not yet run in a full build, at the compute tile's 11 ps margin, or in the quad, and the ECO and trim stages, which share its routing procedure, have not run with it.
 The quad repairs its shift mode at the slow corner alone with its 25 ps margin, since its scan inputs' budgets count from the register nearest the mean arrival at the corners that a session loads, and sign-off loads one.
 Every shift-mode repair and report reads copies of the sequential libraries in which the clock gates pass the clock whatever ENA and SE are, because OpenSTA passes no edge through a gate whose SE is held at 1 and would leave every register behind a gate untimed.
 

@@ -258,7 +258,8 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/stages/%/5_2_route.stamp
 
 # POST-ROUTE FIX
 # The levels in FIX_LEVELS fix their last misses on the routed database as an ECO (route_fix.tcl): stray
-# clock sinks, slew and hold, with only the touched nets routed again. The stage's settings are its own,
+# clock sinks, slew and hold, in up to three passes of repair, route and extraction, with cells swapped to
+# LVT for setup; the stage stops with FLW-0102 when the extracted setup or hold is negative after its last pass. The stage's settings are its own,
 # outside level_settings, so that the other levels' stamps stay as they were. The quad repairs its scan
 # inputs in the shift mode at the slow corner alone, where sign-off read -109.7 ps at one of them and
 # the flow +32.7 ps, since the port budgets' reference register is chosen at the corners that a session

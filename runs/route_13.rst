@@ -64,7 +64,7 @@ The detailed routes of the second pass ran while the quad's trials used five mor
 The compute tile's repairs aimed at the new 5 ps setup margin: global route +0.2 ps, then +5.1 ps after the LVT repair.
 
 The compute tile's post-route fix of this run is still the stage without extraction between passes.
-Its rework (one pass of repair, route, extraction and timing, repeated until the margin holds, with an error when it ends negative) was not in this build.
+Its rework (passes of repair, route, extraction and timing, repeated until the margin holds, with an error when it ends negative) came after this build and was tested only on route 12's compute tile.
 
 After the second pass the global route stage's report gained a lane section for the quad.
 The change sits inside the quad's branch of ``grt.tcl``, but the partitions' stamps hash the whole script, so the sign-off and ECO runs of this record were made with ``make -o`` on the partitions' finished databases.

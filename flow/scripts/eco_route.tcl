@@ -6,7 +6,28 @@
 proc eco_route_begin {} {
   # Fillers go first, so that new cells find free sites, and come back after routing.
   remove_fillers
+
+  # The routed nets before the edits, so that the route counts every one that loses its wire
+  set ::eco_wired [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set ::eco_wired [$net getName] 1
+    }
+  }
   global_route -start_incremental
+}
+
+# The database keeps a port's bus bit as written and escapes the brackets of the other nets' bus bits,
+# while the router's reports may print either form.
+proc find_block_net {name} {
+  set plain [string map {\\ {}} $name]
+  foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set net [[ord::get_db_block] findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
 }
 
 proc route_touched {touched stage} {
@@ -22,16 +43,33 @@ proc route_touched {touched stage} {
     close $cut_list
   }
 
-  set rewired 0
   foreach net_name [lsort -unique [concat $touched $cut]] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set net [find_block_net $net_name]
+    if {$net eq "NULL"} {
+      utl::warn FLW 100 "no net $net_name to route again"
+    } elseif {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr rewired
     }
   }
   global_route -end_incremental
-  utl::info FLW 88 "$rewired nets to route again, [llength $cut] of them after pin access failures"
+
+  # The count covers every routed net that lost its wire since eco_route_begin, here or in an edit, and
+  # the nets to route are all signal nets of two or more pins without a wire, new ones included.
+  set rewired 0
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $::eco_wired [$net getName]]} {
+      incr rewired
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![$net isConnectedByAbutment]} {
+      lappend open $net
+    }
+  }
+  utl::info FLW 88 "$rewired nets to route again, [llength $cut] of them after pin access failures,\
+    and [expr {[llength $open] - $rewired}] new nets"
 
   # CLOCK RULES
   # The router checks the whole block, and it flags every routed CTS_NDR net at its double spacing where
@@ -74,6 +112,17 @@ proc route_touched {touched stage} {
   }
   foreach {net rule} $relaxed {
     $net setNonDefaultRule $rule
+  }
+
+  # A net that the router left without a wire is open, and extraction would time it as a pin load alone
+  set unrouted {}
+  foreach net $open {
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 101 "[llength $unrouted] nets left without wires by the route: [lrange $unrouted 0 9]"
   }
 
   # FILL

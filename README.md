@@ -52,7 +52,7 @@ Closed at this commit:
 
 Open (each with its figure in `signoff/pending`):
 - the quad: its lanes do not yet hold at global route (192 bus nets off their lanes, 118 in a strip, overflow 2,493), so it was not routed, and its slew row names this as the fourth attempt; the worst path at global route is a configuration read path past the memory tile (-211.5 ps)
-- the compute tile's post-route fix still routes its buffers once without timing the result again; the extracting loop that the plan asks for is not yet in the flow
+- the compute tile's post-route fix now extracts and times its result again in up to three passes and stops make on negative slack, but this was tested only on route 12's compute tile (`doc/plan.rst`, Post-route fix), not in route 13 or a full build, and the ECO and trim stages have not run with its changed routing procedure
 - the margins of the plan: the compute tile ends at 2.9 ps of setup and 9.3 ps of hold against 3.6 and 9.7 ps
 - the quad's IR check (`tool:` row), the own port-register check at every level, the quad's cell count, and the quad's hand-off Liberty without arcs at the AXI4-Lite ports, as in release 1.0
 - a `make signoff` from a clean checkout of this commit has not been run
