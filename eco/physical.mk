@@ -98,7 +98,7 @@ $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/5_2_route.odb ;
 # footprint. ECO A's cells lengthened the path from the load-return queue's occupancy to the trigger unit
 # by about 90 ps (-60.8 ps at the slow corner before this stage, route 6).
 $(ECO_BUILD)/5_3_repair.odb: private BUILD := $(CURDIR)/build/eco
-$(ECO_BUILD)/5_3_repair.odb: $(ECO_BUILD)/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/repair.tcl \
+$(ECO_BUILD)/5_3_repair.odb: $(ECO_BUILD)/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/lvt_swap.tcl $(STAGE_SCRIPTS)/repair.tcl \
     $(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/report.tcl $(call func_sdc,compute_tile)
 	$(call run_step,compute_tile,extract,5_2_eco_extract,INPUT_DB=$< OUTPUT_SPEF=$(ECO_BUILD)/5_2_route.spef)
 	$(call run_step,compute_tile,repair,5_3_repair,INPUT_DB=$< INPUT_SPEF=$(ECO_BUILD)/5_2_route.spef OUTPUT_DB=$@ \

@@ -319,7 +319,7 @@ define routed_sessions
 endef
 
 $(BUILD)/stages/%/5_2_fix.stamp: $(BUILD)/%/5_2_route.odb $$(call fix_libs,$$*) FORCE
-	$(call content_stamp,build/$*/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/route_fix.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(call func_sdc,$*) $(call shift_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*) $(call fix_libs,$*),echo "$(call level_settings,$*) $(call fix_settings,$*)")
+	$(call content_stamp,build/$*/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/lvt_swap.tcl $(STAGE_SCRIPTS)/route_fix.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(call func_sdc,$*) $(call shift_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*) $(call fix_libs,$*),echo "$(call level_settings,$*) $(call fix_settings,$*)")
 
 $(BUILD)/%/5_2_fix.odb: $(BUILD)/stages/%/5_2_fix.stamp
 	$(call run_stage,extract,$(BUILD)/$*/5_2_route.odb,OUTPUT_SPEF=$(BUILD)/$*/5_2_route.spef)
@@ -329,7 +329,7 @@ $(BUILD)/%/5_2_fix.odb: $(BUILD)/stages/%/5_2_fix.stamp
 
 # The last setup misses are repaired on the routed database with its extracted parasitics.
 $(BUILD)/stages/%/5_3_repair.stamp: $(BUILD)/%/$$(call repair_from,$$*).odb FORCE
-	$(call content_stamp,build/$*/$(call repair_from,$*).odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/repair.tcl $(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/report.tcl $(call func_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*)")
+	$(call content_stamp,build/$*/$(call repair_from,$*).odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/lvt_swap.tcl $(STAGE_SCRIPTS)/repair.tcl $(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/report.tcl $(call func_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*)")
 
 $(BUILD)/%/5_3_repair.odb: $(BUILD)/stages/%/5_3_repair.stamp
 	$(call run_stage,extract,$(BUILD)/$*/$(call repair_from,$*).odb,OUTPUT_SPEF=$(BUILD)/$*/$(call repair_from,$*).spef)

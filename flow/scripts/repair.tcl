@@ -33,32 +33,8 @@ report_slack $report_file
 # no wire, so the routed database stays routed. A repair that added and moved cells needed the detailed
 # router again, whose route kept 224 violations in the memory tile and had not converged in the compute
 # tile after 40 minutes (route 3).
-set swapped 0
-for {set pass 1} {$pass <= 20} {incr pass} {
-  set changed 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $::env(SETUP_MARGIN)] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[sta::Pin_is_top_level_port $pin]} {
-        continue
-      }
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set master_name [[$inst getMaster] getName]
-      if {![string match *_ASAP7_75t_R $master_name]} {
-        continue
-      }
-      set faster [$db findMaster [string range $master_name 0 end-1]L]
-      if {$faster ne "NULL" && [$inst swapMaster $faster]} {
-        incr changed
-      }
-    }
-  }
-  if {$changed == 0} {
-    break
-  }
-  incr swapped $changed
-  utl::info FLW 75 "pass $pass: $changed cells to LVT"
-}
+source [file join [file dirname [info script]] lvt_swap.tcl]
+set swapped [swap_for_setup]
 utl::info FLW 76 "$swapped cells to LVT"
 
 # Drivers of nets over the slew limit at the slow corner take their LVT cell as well. The memory tile's
