@@ -137,6 +137,17 @@ The worst setup at global route is a configuration read path from stage 1 in cha
 The quad was not routed: by the plan's rule a route starts only when no bus net leaves its lane and overflow is near zero, and neither holds.
 The quad's slew stays open with this as its fourth attempt, and release 1.0's quad databases (route 12) belong to the earlier pins.
 
+Build and commit
+----------------
+
+The partitions of this record were built before these changes of the commit that records them:
+
+- the quad-only lane report of the global route stage (``grt.tcl``), whose stamp also covers the partitions
+- a shorter form of the floorplan's lane procedure, which places all pins of both partitions exactly where the build's floorplans have them
+- the reworked post-route fix (``route_fix.tcl``, ``eco_route.tcl``) and the LVT swap that it shares with the repair stage (``lvt_swap.tcl``, ``repair.tcl``)
+
+A build from the commit reruns the partitions from the floorplan, and the compute tile's post-route fix and the ECO stage will then run the new routing procedure, which route 13 did not.
+
 Not run
 -------
 

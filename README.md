@@ -12,7 +12,7 @@ The routed quad of route 12, 806.5 x 124.5 um: the memory tile at the west end a
 
 Two builds are described here.
 Release 1.0 is route 12 (`runs/route_12.rst`): one `make signoff` from a clean checkout of commit `b6a326a`, the last build with a routed quad.
-This commit's floorplan puts the memory pins of both partitions in lanes (`doc/plan.rst`, Memory bus lanes), so its partitions are those of route 13 (`runs/route_13.rst`), built at this commit's flow files except the quad-only lane report of the global route stage and a shorter form of the floorplan's lane procedure, which places every pin exactly where it was, and its quad has been taken to global route only.
+This commit's floorplan puts the memory pins of both partitions in lanes (`doc/plan.rst`, Memory bus lanes), so its partitions are those of route 13 (`runs/route_13.rst`), built at this commit's flow files except the later changes that `runs/route_13.rst` lists (Build and commit), and its quad has been taken to global route only.
 `runs/runs.csv` has a row per run and `runs/signoff.csv` the figures of the last recorded sign-off of each configuration.
 
 | Target | Specification | Release 1.0 (route 12) | This commit (route 13) |
