@@ -56,6 +56,7 @@ Open (each with its figure in `signoff/pending`):
 - the margins of the plan: the compute tile ends at 2.9 ps of setup and 9.3 ps of hold against 3.6 and 9.7 ps
 - the quad's IR check (`tool:` row), the own port-register check at every level, the quad's cell count, and the quad's hand-off Liberty without arcs at the AXI4-Lite ports, as in release 1.0
 - a `make signoff` from a clean checkout of this commit has not been run
+- the quad's own checks that read its routed database (flat timing, scan shift through 44 chains, the ECO checks through the quad) cannot run at this commit and are listed as such
 
 ## Release 1.0
 
