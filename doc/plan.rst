@@ -343,7 +343,7 @@ Widening the tiles alone would make the quad about 8 times as wide as it is tall
 Partitions were then raised to 110.16 um (408 rows of 0.27 um), which gave a quad of 835.1 x 120.1 um, 7.0 times as wide as it is tall (placement 2).
 At RTL freeze the partitions are 114.48 um tall (424 rows) at the same area, with 5 um strips along the north and south edges for port buffers, link monitors and the clock trunk.
 From west to east: a 10 um strip, the memory tile (160.3 um), tiles 0 to 3 (146.7 um each) with 10 um channels between partitions, and a 10 um strip at the east end.
-That gives about 797 x 124.5 um, 6.4 times as wide as it is tall, against the specification's 6.5.
+That gives a die of 807.1 x 124.5 um, 6.48 times as wide as it is tall, against the specification's 6.5. The strips are 4.992 um (104 M4 tracks), so the partitions' origins and the die's height (2,593 tracks) lie on the M4 grid and stacked quads keep their west pins on track.
 Top cells sit only in strips and channels.
 
 Partition outlines follow from 46% utilization (cells, taps and macros over the core).
@@ -438,11 +438,16 @@ Global route overflowed by 6,420 and a configuration read path missed setup by 6
 
 A net whose estimate runs straight over a partition gets buffers that are legalized into a strip, up to 62 um from where the estimate put them.
 The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets. It then extracts again and repeats while a slew violator is left (Post-route fix).
-The configuration stages themselves stand beside the configuration pins, which now lie in the middle of a tile's west edge, and their paths to the bridge in the west strip are the quad's worst at global route (-231 ps in the route 13 trial), so the next step is a stage placement that shortens the run past the memory tile.
+The configuration stages themselves stand beside the configuration pins, which now lie in the middle of a tile's west edge, and their paths to the bridge in the west strip are the quad's worst at global route (-231 ps in route 13 without the bound), so the next step is a stage placement that shortens the run past the memory tile.
 
-In route 14 the south strip along the memory tile carried three and a half times the wiring of the north strip on M4 and M6, and after the channel walls were removed it held almost all of the quad's global route overflow (M4 and M6 at 90% and 80% of their capacity on average).
-The bridge sits in the lower half of the west strip, beside the AXI4-Lite ports at 19 to 41 um, and the scan ports take the bottom 19 um of the west edge, so the configuration write and read buses (about 64 nets) and the tiles' scan chains all take the south strip.
-A trial with the bridge fenced at the north end of the west strip moved the load to the north strip instead, beside the lanes' request band, and sent more bus nets into it (47 against 13), so the bridge needs a place between the two, or the scan ports need to move with it (route 14).
+In route 14 the south strip along the memory tile carried three and a half times the wiring of the north strip on M4 and M6, and after the channel walls were removed it held almost all of the quad's global route overflow (93% and 82% of its M4 and M6 tracks in use, against 27% and 16% in the north strip).
+The bridge sits in the lower half of the west strip, beside the AXI4-Lite ports at 19 to 41 um, and every scan port took the bottom 19 um of the west edge, so the configuration write and read buses and the tiles' scan chains all took the south strip.
+By guide length along the memory tile, the tiles' scan chains were about 10,000 um of the 23,400 um in the two strips and the configuration buses most of the rest.
+A trial with the bridge fenced at the north end of the west strip moved the configuration load to the north strip instead and sent more bus nets into it (47 against 13), and one with the bridge at the middle of the west strip (51 to 73 um) still left the south strip at 77% and 71% (route 15 trials).
+
+The tiles' 64 scan ports therefore stand between the upper stream input pins, three M4 tracks below each of the 64 highest (99 to 118 um), so that the tiles' chains pass the memory tile in the north strip and the configuration buses in the south one.
+The memory tile's and the top's own chains keep their ports at the bottom of the edge, next to the chains' ends.
+In route 15's global route the strips along the memory tile use 58% and 51% (north) and 56% and 56% (south) of their M4 and M6 tracks, and the quad's total wire overflow fell from 1,608 to 99 tracks.
 
 Power
 -----
@@ -543,6 +548,9 @@ In route 14, a full build at the compute tile's 11 ps margin, it added 15 cells 
 The ECO stage, which shares its routing procedure, routed its 8 cells clean in the same build.
 On the quad (route 14) the stage repaired 85 slew violations with 83 buffers, and the hold repair then sat for 45 minutes in FastRoute's maze routing while it updated the estimates of the changed nets on the incremental global route, which sees the quad's congested south strip.
 It was stopped, and the quad of route 14 was finished without its post-route fix and hold-buffer trim, which share that procedure.
+The incremental global route of the post-route stages now keeps its overflow after three congestion iterations, since its guides only estimate the changed nets and lead the detailed router, which clears the rest.
+With that bound the quad's fix took its first parasitics update in seconds (route 15).
+Its slew repair times the changed nets on Steiner estimates, so it does not see a net whose routed wire detours far from its estimate, and four configuration read nets kept 0.58 to 0.84 ns of slew through three passes (route 15).
 The quad repairs its shift mode at the slow corner alone with its 25 ps margin, since its scan inputs' budgets count from the register nearest the mean arrival at the corners that a session loads, and sign-off loads one.
 Every shift-mode repair and report reads copies of the sequential libraries in which the clock gates pass the clock whatever ENA and SE are, because OpenSTA passes no edge through a gate whose SE is held at 1 and would leave every register behind a gate untimed.
 

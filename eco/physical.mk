@@ -72,7 +72,8 @@ ECO_SESSIONS := 4
 ECO_LOG = $(call stage_log,compute_tile,5_2_eco)
 eco_settings = INPUT_DB=$(ECO_BASE_DB) OUTPUT_DB=$@ ECO_CUT_NETS=$(ECO_BUILD)/cut_nets.txt \
   ECO_A_CONNECTIVITY=$(ECO_BUILD)/eco_a/connectivity.txt ECO_B_CONNECTIVITY=$(ECO_BUILD)/connectivity.txt \
-  SCAN_CHAINS_IN=$(ECO_BASE_CHAINS) SCAN_CHAINS_FILE=$(ECO_BUILD)/scan_chains.txt
+  SCAN_CHAINS_IN=$(ECO_BASE_CHAINS) SCAN_CHAINS_FILE=$(ECO_BUILD)/scan_chains.txt \
+  ECO_CONGESTION_ITERATIONS=$(ECO_CONGESTION_ITERATIONS)
 
 $(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/eco.stamp $(ECO_BUILD)/eco_a/connectivity.txt $(ECO_BUILD)/connectivity.txt
 	@mkdir -p $(BUILD)/stages/compute_tile

@@ -277,10 +277,13 @@ FIX_HOLD_MARGIN := 11
 quad_FIX_HOLD_MARGIN := 25
 # A session that a pin without access point stops (DRT-1231) lists the pin's net for the next one
 FIX_SESSIONS := 4
+# Congestion iterations of the changed nets' incremental global route (eco_route.tcl)
+ECO_CONGESTION_ITERATIONS := 3
 fix_mode = $(or $($(1)_FIX_MODE),$(FIX_MODE))
 fix_libs = $(if $(filter shift,$(call fix_mode,$(1))),$(call open_gate_libs,$(SLOW_LIBS) $(FAST_LIBS)))
 fix_settings = $(call settings_of,$(1),FIX_MODE FIX_CORNERS FIX_SLEW FIX_HOLD_MARGIN) \
   SHIFT_SDC=$(call shift_sdc,$(1)) ECO_CUT_NETS=$(BUILD)/$(1)/5_2_fix_cut_nets.txt \
+  ECO_CONGESTION_ITERATIONS=$(ECO_CONGESTION_ITERATIONS) \
   $(if $(filter shift,$(call fix_mode,$(1))),SLOW_LIBS='$(strip $(call open_gate_libs,$(SLOW_LIBS)))' \
     FAST_LIBS='$(strip $(call open_gate_libs,$(FAST_LIBS)))')
 
@@ -348,7 +351,8 @@ TRIM_HOLD_MARGIN := 11
 # Hold buffers by their leaf name, as the hold repair names them (a regular expression of the whole name)
 TRIM_BUFFERS := hold[0-9]+
 trim_settings = TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) \
-  TRIM_BUFFERS='$(TRIM_BUFFERS)' ECO_CUT_NETS=$(BUILD)/$(1)/5_4_trim_cut_nets.txt
+  TRIM_BUFFERS='$(TRIM_BUFFERS)' ECO_CUT_NETS=$(BUILD)/$(1)/5_4_trim_cut_nets.txt \
+  ECO_CONGESTION_ITERATIONS=$(ECO_CONGESTION_ITERATIONS)
 
 $(BUILD)/stages/%/5_4_trim.stamp: $(BUILD)/%/5_3_repair.odb FORCE
 	$(call content_stamp,build/$*/5_3_repair.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/trim_hold.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS)/corners.tcl $(call func_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*) $(call trim_settings,$*)")

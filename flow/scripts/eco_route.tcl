@@ -14,7 +14,15 @@ proc eco_route_begin {} {
       dict set ::eco_wired [$net getName] 1
     }
   }
-  global_route -start_incremental
+  global_route -start_incremental {*}[eco_route_options]
+}
+
+# The changed nets' global routes only estimate their parasitics and guide the detailed router, so
+# FastRoute keeps any overflow after a few congestion iterations. The routed quad starts with overflow
+# in its south strip, and its hold repair's first parasitics update then stayed 45 minutes in the maze
+# router without an end (quad route 14a). Every global_route call sets both options again.
+proc eco_route_options {} {
+  return [list -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) -allow_congestion]
 }
 
 # The database keeps a port's bus bit as written and escapes the brackets of the other nets' bus bits,
@@ -51,7 +59,7 @@ proc route_touched {touched stage} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental {*}[eco_route_options]
 
   # The count covers every routed net that lost its wire since eco_route_begin, here or in an edit, and
   # the nets to route are all signal nets of two or more pins without a wire, new ones included.
