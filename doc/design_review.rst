@@ -207,8 +207,8 @@ The reviewer found the strap coverage of every channel row, the repeater row spa
      - not yet run
    * - The M6 strap pair in each 5 um north and south strip takes about 18% of its M6 tracks and, with the M3 stacks under it, about 17% of its M4 tracks, where the south strip along the memory tile holds the quad's overflow. (The reviewer took the strips to have no M6 row. They have one, since the rows continue at the tiles' pitch, so the cost stands and the feed is as stated.)
      - serious
-     - Not yet made. Short stacks from the strip's M3 straps to the M7 straps, no more than about 50 um apart, in place of the strip's M6 row.
-     - route 14 (south strip M6 capacity 18,685 to 15,483 gcell tracks)
+     - Not yet made. Short stacks from the strip's M3 straps to the M7 straps, no more than about 50 um apart, in place of the strip's M6 row. The overflow that made the cost bind was removed instead by moving the tiles' scan ports, which left both strips along the memory tile at 51 to 58% of their M4 and M6 tracks.
+     - route 14 (south strip M6 capacity 18,685 to 15,483 gcell tracks), route 15 (strip use)
    * - In about 71% of channel offsets an M3 strap pair crosses the repeaters' 2.9 um column, so pins under it jog on M2 and the fixed repeaters cannot move away.
      - minor
      - The offset of the first finding clears the column by 0.7 um.
@@ -222,3 +222,30 @@ The reviewer found the strap coverage of every channel row, the repeater row spa
      - Corrected to 0.162 um, which the pdn stage uses.
      - none (text)
 
+
+Scan ports of the tiles
+-----------------------
+
+The move of the tiles' 64 scan ports into the upper stream input band (plan, Configuration bus) was reviewed after route 15's global route by a reviewer who saw only the requirements and the floorplan and configuration bus sections.
+The reviewer worked pin spacing and access, the risers to the north strip across the stream wires, the north strip's tracks, shift slew, setup and hold, pin sides and abutment, and found no fault in the move itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The floorplan section gave the die as about 797 um wide, which leaves out one of the four channels. With four it is 807.1 um, 6.48 times its height.
+     - minor
+     - Corrected in the plan and the integration notes to the routed die's 807.1 x 124.5 um.
+     - none (text)
+   * - With 5 um strips the die would be 124.48 um tall, 2,593.33 M4 tracks, so stacked quads would put their west pins off the track grid.
+     - minor
+     - None needed in the layout. The strips are 4.992 um (104 tracks) and the die 124.464 um (2,593 tracks), which the plan now states.
+     - route 15 (die area of the quad's DEF)
+   * - The configuration bus section gave the -231 ps read path to the route 13 trial, which it also gives -650 ps.
+     - minor
+     - Corrected: -231 ps was route 13 without the wire length bound.
+     - none (text)

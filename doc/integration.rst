@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The quad is a strip of 806.5 x 124.5 um that abuts identical quads on its north and south edges.
+The quad is a strip of 807.1 x 124.5 um that abuts identical quads on its north and south edges.
 Sixteen quads stack in one column, with the memory tile and the control pins at the west end.
 
 Abutment

@@ -534,7 +534,37 @@ switch $design {
       set lowest [expr {min($lowest, $y)}]
     }
 
-    # Clock, resets, AXI4-Lite and scan fill the west edge below the stream pins.
+    # The tiles' scan ports stand between the upper stream input pins, three tracks below each, so that
+    # the tiles' chains pass the memory tile in the north strip and the configuration bus in the south one.
+    # With every scan port at the bottom of the edge, both took the south strip, whose M4 and M6 tracks
+    # along the memory tile were 93% and 82% taken at global route, against 27% and 16% in the north
+    # strip (route 14).
+    set stream_inputs {}
+    foreach mterm [[$memory getMaster] getMTerms] {
+      if {[string match s_axis_* [$mterm getName]]} {
+        set box [$mterm getBBox]
+        lappend stream_inputs [um [expr {$memory_y + ([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set stream_inputs [lsort -real -decreasing $stream_inputs]
+    set tile_scan {}
+    foreach name [ports scan_in*] {
+      foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "compute_tile"} {
+          lappend tile_scan $name [string map {scan_in scan_out} $name]
+        }
+      }
+    }
+    if {[llength $tile_scan] > [llength $stream_inputs] - 1} {
+      utl::error FLW 44 "[llength $tile_scan] tile scan ports and [llength $stream_inputs] stream input pins"
+    }
+    foreach name $tile_scan y $stream_inputs {
+      if {$name ne ""} {
+        place_pin_row [list $name] west $horizontal_layer [expr {$y - 0.144}] 0
+      }
+    }
+
+    # Clock, resets, AXI4-Lite and the other scan ports fill the west edge below the stream pins.
     set west_pins {}
     foreach term [$block getBTerms] {
       if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} {
