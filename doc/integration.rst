@@ -75,8 +75,8 @@ The figures below are from the base revision's final databases of route 8.
      - west
      - 469
      - M4
-     - y 2.4 to 118.1 um
-     - stream in and out (262), AXI4-Lite (114), scan (89), clock, resets and ``cfg_phase``
+     - y 7.8 to 118.1 um
+     - stream in and out (262), AXI4-Lite (114), scan (89, of which the tiles' 64 stand between the upper stream input pins), clock, resets and ``cfg_phase``
    * - quad
      - east
      - 74

@@ -132,3 +132,9 @@ route_14a,2026-12-23,9a5b0af,quad,final (LVT repair),-78.2,-406.4,16.7,,0,,witho
 route_14b,2026-12-23,55342e0,quad,global route,-179.0,-1658.3,10.3,773,,,M3 straps 0.162 um; bus nets 42 off lane 14 in a strip 39 on M2 to M5; total wire overflow 1608
 route_14b,2026-12-23,55342e0,quad,final (LVT repair),-78.6,-481.2,10.2,,2,,18.8 min detailed route on 10 threads; 2 violations at the M6 keep-out beside the memory tile; without post-route fix and trim; SIGNOFF FAIL (routing slack electrical record; ir open; drc and lvs pass); 72 slew pins at SS of them 4 on the memory bus
 quad_trial_14d,2026-12-23,uncommitted,quad,global route,-145.6,-6325.9,12.2,,,,trial views; bridge fenced at the north end of the west strip; 65 47 63; south strip M4/M6 use 7846/4723 (15728/12323 in quad_trial_14b); not kept
+quad_trial_15a,2026-12-24,uncommitted,quad,global route,-137.8,,10.3,338,,,trial on route 14's views at 4 threads; bridge fenced at 4-9 um x 51-73 um; bus nets 38 off lane 19 in a strip 37 on M2 to M5; total wire overflow 646; south strip along the memory tile M4/M6 77%/71%; not kept
+route_15,2026-12-24,917bfa1,quad,global route,-196.2,-1591.3,14.7,652,,,tiles' scan ports between the upper stream input pins; bus nets 45 off lane 23 in a strip 37 on M2 to M5; total wire overflow 99 (1608 in route_14b); strips along the memory tile 56-58% M4 and 51-56% M6
+route_15,2026-12-24,917bfa1,quad,detailed route,,,,,0,,17.6 min on 10 threads
+route_15,2026-12-24,917bfa1,quad,post-route fix (shift),,,41.7,,0,,three passes; 83 cells added; slew violators 106 to 16; 38.8 min
+route_15,2026-12-24,917bfa1,quad,hold-buffer trim,-29.5,-59.5,11.1,,0,,27 hold buffers off and 19 cells resized after the LVT repair (-63.0 ps)
+route_15,2026-12-24,917bfa1,quad,final,-31.5,-74.3,11.2,,0,1512.5,SIGNOFF FAIL (electrical: 14 slew pins; routing and capacitance pending rows to remove); slack open at 4 input port endpoints; drc and lvs pass; ir open (tool row)
