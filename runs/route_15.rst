@@ -128,9 +128,27 @@ The IR check was tried again as its ``tool:`` row asks and read the same single 
 
 Own checks on route 15's quad: scan shift passes through all 44 chains in the placed quad and the final netlist, flat timing fails func slow at -18.9 ps and passes func fast and both shift runs, the SLVT share is 0% in the synthesized and final netlists, the pin order passes (5 rules on 1,135 pins), and the port registers miss at -27.1 to +27.2 ps (slow) and -34.3 to +26.9 ps (fast).
 
+ECO revision
+------------
+
+The physical ECO shares the post-route stages' routing procedure, so ``make eco-quad`` built the ECO tile again: 4 + 4 cells added, none moved, 0 router violations in 17.8 minutes, and ``signoff run signoff/compute_tile_eco.toml`` gave SIGNOFF PASS with 30 checks at +4.870 / +10.778 ps, route 14's figures to the digit.
+The ECO quad took route 15's quad with the ECO tile's views and GDS.
+Its first sign-off ran before the ECO tile's timing views were made (``make eco-quad`` makes only the abstract) and every timing check stopped on the missing view, so it was run again once they were.
+Its second run read the base quad's misses: ``slack`` at -31.5 ps on the same four input ports, 14 slew pins, ``ir`` on its ``tool:`` row, with ``drc`` and ``lvs`` passing::
+
+  SIGNOFF FAIL quad-eco (not signed off): 27 passed; failed: slack, record; open: ir, electrical
+
+The ECO quad's ``slack`` and ``record`` rows were added to the pending file after that run started, and ``signoff run --only slack,record`` then read both as open.
+The ECO tile's scan chains shift through the quad (44 chains), and flat timing with the ECO tile reads the base quad's -18.9 ps.
+
+Compute tile post-route fix under the bound
+-------------------------------------------
+
+The compute tile's post-route fix was run again on route 14's routed compute tile with the bounded incremental route, in a separate folder.
+Session 1 stopped on the same pin without access point, and session 2 repeated route 14's passes and figures (15 and 3 cells added, 32 and 4 cells to LVT, +6.3 ps and +11.3 ps), its stage report identical to route 14's.
+
 Not run
 -------
 
-The partitions were not built again at these commits.
-The compute tile's post-route fix shares the bounded routing procedure, so a clean build would run it again; the compute tile had no global route overflow, and its result under the bound is not yet measured.
-No ``make signoff`` from a clean checkout was run.
+The partitions' later stages, views and sign-off were not run again at these commits; their databases are route 14's.
+No ``make signoff`` from a clean checkout was run, and ``make handoff`` was not run.

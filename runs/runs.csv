@@ -138,3 +138,5 @@ route_15,2026-12-24,917bfa1,quad,detailed route,,,,,0,,17.6 min on 10 threads
 route_15,2026-12-24,917bfa1,quad,post-route fix (shift),,,41.7,,0,,three passes; 83 cells added; slew violators 106 to 16; 38.8 min
 route_15,2026-12-24,917bfa1,quad,hold-buffer trim,-29.5,-59.5,11.1,,0,,27 hold buffers off and 19 cells resized after the LVT repair (-63.0 ps)
 route_15,2026-12-24,917bfa1,quad,final,-31.5,-74.3,11.2,,0,1512.5,SIGNOFF FAIL (electrical: 14 slew pins; routing and capacitance pending rows to remove); slack open at 4 input port endpoints; drc and lvs pass; ir open (tool row)
+route_15,2026-12-24,917bfa1,compute_tile_eco,final,4.9,,10.8,,0,,ECO tile built again with the bounded routing procedure; 4+4 cells added 0 moved; SIGNOFF PASS 30 checks (route 14's figures)
+route_15,2026-12-24,917bfa1,quad_eco,final,-31.5,-74.0,4.4,,0,1512.5,route 15's quad with the ECO tile; SIGNOFF FAIL (slack and record before their pending rows; slew 14 pins open; ir tool row); drc and lvs pass

@@ -4,59 +4,59 @@ Orbetello-MET is one quad of a radio-baseband DSP array in ASAP7 at 983.04 MHz: 
 Tiles pass 32-bit words to their neighbors, and to the neighbor quads north and south, over registered links under credits.
 The quad is a strip 6.5 times as wide as it is tall, so that sixteen quads stack in one column.
 
-![Routed quad](runs/quad_route.png)
+![Routed quad](runs/route_15_quad_final.png)
 
-The routed quad of route 12, 806.5 x 124.5 um: the memory tile at the west end and tiles 0 to 3, with the top's cells in the strips and channels.
+The routed quad of route 15, 807.1 x 124.5 um: the memory tile at the west end and tiles 0 to 3, with the top's cells in the strips and channels.
 
 ## Targets and results
 
 Two builds are described here.
 Release 1.0 is route 12 (`runs/route_12.rst`): one `make signoff` from a clean checkout of commit `b6a326a`.
-Route 14 (`runs/route_14.rst`) built the partitions and the ECO revision from an empty build folder at commit `b529e15`, whose partition flow this commit keeps; its quad was built at commit `55342e0` without its post-route fix and hold-buffer trim (Status).
+The current figures come from two runs: route 14 (`runs/route_14.rst`) built the partitions from an empty build folder at commit `b529e15`, whose partition flow this commit keeps, and route 15 (`runs/route_15.rst`) built the quad and the ECO revision on them at commit `917bfa1`.
 `runs/runs.csv` has a row per run and `runs/signoff.csv` the figures of the last recorded sign-off of each configuration.
 
-| Target | Specification | Release 1.0 (route 12) | Route 14 |
+| Target | Specification | Release 1.0 (route 12) | Routes 14 (partitions) and 15 (quad, ECO) |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 983.04 MHz (1,017.2 ps) | compute tile +0.17 ps, ECO tile +0.17 ps, memory tile +15.4 ps, quad +5.3 ps, ECO quad +5.3 ps; flat timing +8.8 ps | compute tile +4.2 ps, ECO tile +4.9 ps, memory tile +10.3 ps; quad -78.6 ps (route 14b, without its post-route fix and trim); flat timing func slow -78.6 ps |
-| Hold | no negative slack | compute tile +4.06 ps, ECO tile +4.18 ps, memory tile +5.7 ps, quad +5.9 ps in both modes | compute tile +10.7 ps, ECO tile +10.8 ps, memory tile +10.3 ps, quad +10.2 ps (func) and +15.2 ps (shift) |
-| Margins of the plan (Timing margins) | compute tile 3.6 ps setup and 9.7 ps hold, quad 13.4 ps setup | not met | compute tile and ECO tile met; quad not met |
+| Clock at SS, 0.63 V, 100 C | 983.04 MHz (1,017.2 ps) | compute tile +0.17 ps, ECO tile +0.17 ps, memory tile +15.4 ps, quad +5.3 ps, ECO quad +5.3 ps; flat timing +8.8 ps | compute tile +4.2 ps, memory tile +10.3 ps, ECO tile +4.9 ps; quad -31.5 ps at four input ports; flat timing func slow -18.9 ps |
+| Hold | no negative slack | compute tile +4.06 ps, ECO tile +4.18 ps, memory tile +5.7 ps, quad +5.9 ps in both modes | compute tile +10.7 ps, memory tile +10.3 ps, ECO tile +10.8 ps; quad +11.2 ps (func, flow) and +4.4 ps at sign-off |
+| Margins of the plan (Timing margins) | compute tile 3.6 ps setup and 9.7 ps hold, quad 13.4 ps setup | not met | compute tile met; quad not met |
 | Size | about 123,000 cells, 20 SRAMs | 154,830 cells at synthesis (4 x 34,210 + 13,989 + 4,001), 20 SRAMs | the same netlists |
 | Utilization per partition | at most 46% | compute tile 42.9%, memory tile 45.5% | compute tile 43.0%, memory tile 45.6% (route 13's floorplans) |
 | Outline | compute tile 16,300 to 17,100 um2, memory tile 17,700 to 18,700, quad 97,300 to 102,000 | 16,809, 18,298 and 100,460 um2 | the same outlines |
-| Quad aspect | about 6.5 times as wide as tall | 806.5 x 124.5 um (6.48) | the same |
+| Quad aspect | about 6.5 times as wide as tall | 806.5 x 124.5 um (6.48) | 807.1 x 124.5 um (6.48) |
 | Channels | at most 10 um | 10 um | 10 um |
 | SLVT share | at most 32% of cells | 0% at every level | 0% at every level, in the synthesized and final netlists |
-| Scan chains | 8 per partition, 4 at the top | every chain shifts, 44 through the quad, and the ECO tile's 8 | every chain shifts at both partitions in the placed database and the final netlist (8 chains of 863 flops, and 358 to 359); all 44 chains shift through the quad, placed and final netlists (195 to 863 flops a chain) |
-| Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | missed at every level after three attempts | compute tile -41.1 to +26.0 ps (slow), memory tile -17.8 to +23.0 ps (slow), quad -25.6 to +26.8 ps (slow), missed |
-| Static IR drop | 1% per partition, 2% top | partitions pass; quad VDD read at one node per partition (Status) | partitions pass; quad as release 1.0 (`tool:` row) |
-| Routing, DRC, LVS | clean | 0 router violations, `routing`, `drc` and `lvs` pass at every level | partitions: 0 violations, `routing`, `drc` and `lvs` pass; quad: `lvs` passes, `routing` fails on 2 router leftovers at the M6 keep-out beside the memory tile, `drc` passes |
-| Slew and capacitance | 250 ps | partitions pass; quad 147 pins over at SS | partitions pass; quad 72 pins over at SS, 4 of them on the memory bus (126 of 147 in route 12), and one capacitance pin over |
-| Memory bus lanes at the quad's global route | every bus net on its lane, overflow near zero | 180 nets off their lanes, 152 in a strip, 632 on M2 to M5; overflow 1,589 | 42, 14 and 39 (commit `b529e15`: 193, 119 and 275); CUGR overflow on 773 nets, almost all in the south strip along the memory tile |
+| Scan chains | 8 per partition, 4 at the top | every chain shifts, 44 through the quad, and the ECO tile's 8 | every chain shifts at both partitions in the placed database and the final netlist; all 44 chains shift through the quad, placed and final netlists (195 to 863 flops a chain); the ECO tile's 8 chains shift in its final netlist and all 44 through the quad with it (route 15) |
+| Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | missed at every level after three attempts | compute tile -41.1 to +26.0 ps (slow), memory tile -17.8 to +23.0 ps (slow), quad -27.1 to +27.2 ps (slow), missed |
+| Static IR drop | 1% per partition, 2% top | partitions pass; quad VDD read at one node per partition (Status) | partitions pass; quad as release 1.0 (`tool:` row, tried again in route 15: 4.95%) |
+| Routing, DRC, LVS | clean | 0 router violations, `routing`, `drc` and `lvs` pass at every level | 0 router violations at every level; `drc` and `lvs` pass at every level signed off; quad `routing` passes but for a pending row that route 15 made stale |
+| Slew and capacitance | 250 ps | partitions pass; quad 147 pins over at SS | partitions pass; quad 14 pins over at SS (72 in route 14b), capacitance passes |
+| Memory bus lanes at the quad's global route | every bus net on its lane, overflow near zero | 180 nets off their lanes, 152 in a strip, 632 on M2 to M5; overflow 1,589 | 45, 23 and 37; total wire overflow 99 tracks (1,608 in route 14b), the strips along the memory tile at 51 to 58% of their M4 and M6 tracks |
 | MAC rate | at least 1.9 MACs per column per cycle | 1.926 | 1.926 |
 | Load return | within 7 cycles | a slot fires on the data 6 cycles after the load | the same RTL |
 | Coverage | 90% of lines and branches | compute tile 99.7% and 99.0%, memory tile 100% and 100% | passes at every level |
 | Mutants | 26 of 30 and 14 of 20 at each level | 30 of 30 and 20 of 20 at the partitions; quad 30 of 30 and 19 of 20, one unreachable survivor (`doc/verification.rst`) | passes at every level |
-| ECO size | at most 300 instances added or moved per ECO | 8 added, 0 moved | 8 added, 0 moved |
-| Full sign-off | SIGNOFF PASS at every level | partitions and ECO tile **SIGNOFF PASS**; both quads **SIGNOFF OPEN** (slew and the IR tool row) | compute tile **SIGNOFF PASS** (29 checks), ECO tile **SIGNOFF PASS** (30 checks, `frozen` among them), memory tile **SIGNOFF PASS** (29 checks); quad **SIGNOFF FAIL** (route 14b: `slack`, `electrical` and `routing`, which the pending rows below now name, and `record`, which holds route 12's figures; `drc` and `lvs` pass, `ir` open on its `tool:` row); ECO quad not run |
-| Flat timing of the hierarchy | no negative slack | passes in both modes at both corners (+8.8 ps, hold +4.1 ps) | func slow -78.6 ps (the quad's own miss); func fast and both shift runs pass |
+| ECO size | at most 300 instances added or moved per ECO | 8 added, 0 moved | 8 added, 0 moved (route 15) |
+| Full sign-off | SIGNOFF PASS at every level | partitions and ECO tile **SIGNOFF PASS**; both quads **SIGNOFF OPEN** (slew and the IR tool row) | compute tile **SIGNOFF PASS** (29 checks), memory tile **SIGNOFF PASS** (29 checks), ECO tile **SIGNOFF PASS** (30 checks, `frozen` among them; route 15 repeated route 14's figures); quad **SIGNOFF FAIL** (`electrical` on 14 slew pins and a stale capacitance row, `routing` on a stale row; `slack`, `ir` and `record` open; `drc` and `lvs` pass); ECO quad **SIGNOFF FAIL** (the base quad's `slack` and slew with `drc` and `lvs` passing; `slack` and `record` failed only because their pending rows were written after the run, and an `--only slack,record` run then read them as open) |
+| Flat timing of the hierarchy | no negative slack | passes in both modes at both corners (+8.8 ps, hold +4.1 ps) | func slow -18.9 ps (the quad's own port miss); func fast and both shift runs pass |
 
 ## Status
 
 The design is **not signed off**.
 
 Closed at this commit:
-- a clean build of both partitions on a new machine: compute tile and memory tile **SIGNOFF PASS** (route 14), the compute tile now within the plan's margins (+4.2 ps of setup, +10.7 ps of hold) with the post-route fix that extracts and times its result in passes
-- the ECO revision of that compute tile: 8 cells added and none moved, **SIGNOFF PASS** (30 checks, +4.9 ps, +10.8 ps)
-- the memory bus lanes at the quad's global route: the stacks that joined the channels' M7 straps to every rail walled off M3 to M6 under the repeaters; the rails now reach M7 through M3 and M6 straps in the strap rows, and the repeaters stand fixed in the row of their lane (`doc/plan.rst`, Power and Memory bus lanes), which took the bus nets off their lanes from 193 to 42 and those in a strip from 119 to 14
+- the quad's post-route fix and hold-buffer trim run again: their incremental global route keeps its overflow after three congestion iterations, and the quad's fix repaired its slew in three passes that routed clean (route 15)
+- the south strip's overflow: the tiles' scan ports stand between the upper stream input pins, so the tiles' chains take the north strip and the configuration buses the south one; total wire overflow fell from 1,608 to 99 tracks, and the configuration bus paths (-78.6 ps in route 14b) no longer miss
+- the quad's router leftovers and capacitance pin of route 14b (their pending rows were removed after route 15's sign-off showed nothing under them)
+- the partitions as in route 14: compute tile and memory tile **SIGNOFF PASS**, the compute tile within the plan's margins
 
 Open (each with its figure in `signoff/pending`):
-- the quad's post-route fix stalled for 45 minutes in the incremental global route that times its changed nets, so route 14's quad was finished with `make FIX_LEVELS=compute_tile quad_FINAL_FROM=5_3_repair`, without the fix and the hold-buffer trim, which share that route
-- the quad's setup: configuration bus paths between the bridge and stage 1 along the south strip (-78.6 ps), where the global route's overflow now gathers; a trial with the bridge at the north end of the west strip moved the load to the north strip and sent more bus nets into it, so the next trial places the bridge between the two and moves scan ports with it
-- the review of the strip and channel rails (`doc/design_review.rst`) found three serious faults that are not yet fixed: a channel fed through one M3 strap may exceed the top's IR share, the M7 pitch leaves no share for the other feeds, and the M6 row in each strip costs it about 18% of its M6 tracks
-- release 1.1 is not made, since the quad is not signed off and its post-route stages did not run
-- the quad's sign-off misses that the post-route fix and trim repair (setup, one capacitance pin, slew away from the memory bus, two router leftovers), and the `record` check against route 12's quad, stand in `signoff/pending` with their figures, and the slew row's fourth attempt now has route 14's figures
-- the quad's IR check (`tool:` row), the own port-register check at every level, the quad's cell count, and the quad's hand-off Liberty without arcs at the AXI4-Lite ports, as in release 1.0
-- the ECO quad, its own checks and the hand-off views were not built at this commit, and no `make signoff` from a clean checkout of this commit has been run
+- the quad's setup: -31.5 ps at four input ports (tile 3's east link, the stream handshakes into the memory tile), whose budget counts from a reference register that routing moved about 70 ps later than tile 3's registers, so the window between slow setup and fast hold is negative
+- the quad's slew: 14 pins at SS, four of them configuration nets whose routes detour round the full M4 of the west strip beside the AXI4-Lite pins, which the post-route fix's slew repair does not see on its Steiner estimates, and the rest request hops into the memory tile (the slew row's fourth attempt)
+- the review of the strip and channel rails (`doc/design_review.rst`): a channel fed through one M3 strap may exceed the top's IR share, the M7 pitch leaves no share for the other feeds, and the M6 row in each strip costs its tracks; none is fixed yet
+- the quad's IR check (`tool:` row), the own port-register check at every level, the quad's cell count, the `record` check against route 12's quad, and the quad's hand-off Liberty without arcs at the AXI4-Lite ports
+- the partitions were not built again at this commit (their post-route fix, run again under the new routing bound, repeated route 14's figures); no `make signoff` from a clean checkout of this commit has been run, and `make handoff` was not run
+- release 1.1 is not made, since the quad is not signed off
 
 ## Release 1.0
 
