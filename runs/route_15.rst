@@ -124,6 +124,7 @@ Sign-off
   SIGNOFF FAIL quad-base (not signed off): 25 passed; failed: routing, electrical; open: ir, slack, record
 
 The router leftovers and the capacitance pin of route 14b are gone, and their pending rows were removed after this run.
+With the rows removed, ``signoff run --only electrical,slack,record,routing`` read ``routing`` as passing and the other three as open under their rows.
 The IR check was tried again as its ``tool:`` row asks and read the same single node.
 
 Own checks on route 15's quad: scan shift passes through all 44 chains in the placed quad and the final netlist, flat timing fails func slow at -18.9 ps and passes func fast and both shift runs, the SLVT share is 0% in the synthesized and final netlists, the pin order passes (5 rules on 1,135 pins), and the port registers miss at -27.1 to +27.2 ps (slow) and -34.3 to +26.9 ps (fast).
