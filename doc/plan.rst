@@ -292,49 +292,61 @@ Partition budgets follow from the top's wires between them.
      - Top wire
      - Capture side
      - Partition budget
+     - Minimum delays (out, in)
    * - tile to tile link (10 um channel)
      - 458 ps
      - 30 ps
      - 458 ps
      - 55% in and out
+     - 0, 0
    * - tile to neighbor quad, words and credits
-     - 275 ps
-     - 81 ps strip and port buffer, 100 ps skew, 102 ps in the neighbor's strip
-     - 458 ps in the neighbor's tile
-     - 70% out, 55% in
+     - 255 ps
+     - 102 ps strip and port buffer, 100 ps skew, 122 ps in the neighbor's strip
+     - 437 ps in the neighbor's tile
+     - 72% out, 57% in
+     - -60 ps, 0 (-40 ps on words)
    * - tile to neighbor quad, ``link_up`` to ``peer_up``
      - 214 ps
-     - 102 ps strip and enable gate, 100 ps skew, 142 ps in the neighbor's strip and enable gate
-     - 458 ps in the neighbor's tile
-     - 76% out, 55% in
+     - 102 ps strip and enable gate, 100 ps skew, 163 ps in the neighbor's strip and enable gate
+     - 437 ps in the neighbor's tile
+     - 76% out, 57% in
+     - -60 ps, 0
    * - tile 3 to east neighbor
      - 458 ps
      - 40 ps strip, 458 ps outside
      - outside
      - 55% (needs at least 50%)
+     - 0, 0
    * - memory request (up to 380 um)
      - 254 ps
      - 458 ps, about 350 ps used
      - 305 ps
      - 75% out of the tile, 70% into the memory tile
+     - 0, 0
    * - memory response (up to 380 um)
      - 254 ps
      - 479 ps, about 350 ps used
      - 254 ps
      - 75% in and out
+     - 0, 0
    * - configuration bus (up to 565 um from the bridge)
      - bridge register
      - about 520 ps
      - 254 ps
      - 75% in and out
+     - 0, 0
    * - stream port
      - outside, 509 ps
      - 40 ps
      - 458 ps
      - 55% in and out
+     - 0, 0
 
 The launch and capture columns are the period less the partition's budget, and the capture side's share already holds the 30 ps of setup uncertainty.
 The rows to a neighbor quad also take the uncertainty off the launch side, because each quad's sign-off takes it off its own side, and both rows add up to 1,016 ps.
+Their strips get 10% of the period on the way out and 12% (16% on ``peer_up``) on the way in, about 20 ps more each than the strips of route 16 used, so that a tile clocked up to about 15 ps late at the launch or early at the capture is absorbed there.
+For hold, the tile holds every north and south output to at least 68 ps after the clock at the fast corner, the words' whole share, and the strip adds the last 40 ps on valid, tag, credit and ``link_up``.
+The tile cannot take all of the 108 ps, since a path that long at the fast corner takes about 250 ps at the slow one, the whole launch side that 72% leaves (route 17's first global route of the tile missed hold by 16 ps and setup by 16 ps with -100 ps on those outputs).
 A row closes when it adds up to at most 1,017 ps, and every row does.
 The memory hop to tile 3 is the tightest row and is timed flat after placement.
 The request row gives the memory tile 70% on its inputs, because the request valid enables the tile port's entry clock gates, whose clock arrives about 110 ps before the registers' mean (first routed memory tile, global route).
