@@ -346,7 +346,7 @@ The launch and capture columns are the period less the partition's budget, and t
 The rows to a neighbor quad also take the uncertainty off the launch side, because each quad's sign-off takes it off its own side, and both rows add up to 1,016 ps.
 Their strips get 10% of the period on the way out and 12% (16% on ``peer_up``) on the way in, about 20 ps more each than the strips of route 16 used, so that a tile clocked up to about 15 ps late at the launch or early at the capture is absorbed there.
 For hold, the tile holds every north and south output to at least 68 ps after the clock at the fast corner, the words' whole share, and the strip adds the last 40 ps on valid, tag, credit and ``link_up``.
-The tile cannot take all of the 108 ps, since a path that long at the fast corner takes about 250 ps at the slow one, the whole launch side that 72% leaves (route 17's first global route of the tile missed hold by 16 ps and setup by 16 ps with -100 ps on those outputs).
+The tile cannot take all of the 108 ps, since a path that long at the fast corner takes about 250 ps at the slow one, the whole launch side that 72% leaves.
 A row closes when it adds up to at most 1,017 ps, and every row does.
 The memory hop to tile 3 is the tightest row and is timed flat after placement.
 The request row gives the memory tile 70% on its inputs, because the request valid enables the tile port's entry clock gates, whose clock arrives about 110 ps before the registers' mean (first routed memory tile, global route).

@@ -149,3 +149,9 @@ route_16,2026-12-24,b9359fd,quad,LVT repair,-30.4,-155.0,4.7,,0,,post-route fix 
 route_16,2026-12-24,b9359fd,quad,final,-0.6,-0.6,4.7,,0,,trim 20 hold buffers off 19 resized; sign-off setup -0.136 ps at north_rx_tag[6]; 11 slew pins; own grid drop 0.84% VDD 0.98% VSS
 route_16,2026-12-24,33e1903,compute_tile_eco,final,5.9,,10.9,,0,16809,4+4 cells added 0 moved; SIGNOFF PASS (30 checks) +5.896/+10.947 ps
 route_16,2026-12-24,33e1903,quad_eco,final,-0.1,-0.1,1.5,,0,1573.9,route 16's quad with the ECO tile; SIGNOFF OPEN (27 passed; slack -0.080 ps, slew 11 pins, ir tool row, record open); drc and lvs pass
+route_17,2026-12-24,bf5e828,compute_tile,global route,-16.1,,-16.0,,,,north and south outputs at -100 ps minimum delay in the tile; hold repair stopped by setup; stopped
+route_17,2026-12-25,bf5e828,compute_tile,global route,-7.1,-7.1,6.1,,,,north and south outputs 72% (link_up 76%) inputs 57%; minimum delays -60 ps out and -40 ps on rx_data
+route_17,2026-12-25,bf5e828,compute_tile,final (LVT repair),5.4,0,7.7,,0,16809,clean build on a new machine; 95.7 min detailed route beside the memory tile's; SIGNOFF PASS (29 checks) +6.067/+6.750 ps
+route_17,2026-12-25,bf5e828,memory_tile,final,10.3,0,10.3,,0,18298,clean build; 80.9 min detailed route on 5 threads beside the compute tile's; SIGNOFF PASS (29 checks) +10.305/+10.293 ps
+route_17,2026-12-25,bf5e828,quad,global route,-96.1,-2511.3,-7.3,69,,,route 16's quad constraints on route 17's tile views; tiles' registers clocked about 124 ps before the top's at the global route's estimate
+route_17,2026-12-25,bf5e828,quad,detailed route,,,,,1,,109.6 min; 64 iterations; one M2 spacing fault at the memory tile's west edge; stopped in the post-route fix at the end of the session
