@@ -105,7 +105,8 @@ At the global route's estimate the tiles' registers are therefore clocked about 
 The three hold buffers cost about 100 ps at SS, and with the tree stage's balance the path would have about 28 ps of slack.
 
 Detailed routing took 109.6 min and ended at its 64th iteration with one violation left, an M2 spacing fault of ``bridge_addr[6]`` at the memory tile's west edge; route 16's quad had none after about 12 min.
-The post-route fix was running at the end of this record's session and the later stages were not reached, so route 17's quad has no final timing and no sign-off, and the ECO quad was not built.
+The post-route fix's first pass added 62 cells in the shift mode at SS (slew violators 76 to 9) and routed 65 nets again, after which no router violation was left and setup and hold held at +641.0 and +28.0 ps.
+Its second pass (2 cells) was routing when the session that ran it ended, and the later stages were not reached, so route 17's quad has no final timing and no sign-off, and the ECO quad was not built.
 
 What failed or went unchecked
 -----------------------------

@@ -154,4 +154,4 @@ route_17,2026-12-25,bf5e828,compute_tile,global route,-7.1,-7.1,6.1,,,,north and
 route_17,2026-12-25,bf5e828,compute_tile,final (LVT repair),5.4,0,7.7,,0,16809,clean build on a new machine; 95.7 min detailed route beside the memory tile's; SIGNOFF PASS (29 checks) +6.067/+6.750 ps
 route_17,2026-12-25,bf5e828,memory_tile,final,10.3,0,10.3,,0,18298,clean build; 80.9 min detailed route on 5 threads beside the compute tile's; SIGNOFF PASS (29 checks) +10.305/+10.293 ps
 route_17,2026-12-25,bf5e828,quad,global route,-96.1,-2511.3,-7.3,69,,,route 16's quad constraints on route 17's tile views; tiles' registers clocked about 124 ps before the top's at the global route's estimate
-route_17,2026-12-25,bf5e828,quad,detailed route,,,,,1,,109.6 min; 64 iterations; one M2 spacing fault at the memory tile's west edge; stopped in the post-route fix at the end of the session
+route_17,2026-12-25,bf5e828,quad,detailed route,,,,,1,,109.6 min; 64 iterations; one M2 spacing fault at the memory tile's west edge, gone after the post-route fix's first pass (62 cells); stopped in its second pass at the end of the session

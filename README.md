@@ -13,7 +13,7 @@ The routed quad of route 16, 807.1 x 124.5 um: the memory tile at the west end a
 Three builds are described here.
 Release 1.0 is route 12 (`runs/route_12.rst`): one `make signoff` from a clean checkout of commit `b6a326a`.
 Route 16 (`runs/route_16.rst`) built every level and the ECO revision from an empty build folder at commit `b9359fd` (ECO patches at `33e1903`), by level targets rather than one `make signoff`, and holds the last sign-off of both quads.
-Route 17 (`runs/route_17.rst`) built every level again from an empty build folder at commit `bf5e828`, with the compute tile's north and south budgets changed; its partitions and ECO tile are signed off, and its quad was stopped in the post-route fix when the session that ran it ended.
+Route 17 (`runs/route_17.rst`) built every level again from an empty build folder at commit `bf5e828`, with the compute tile's north and south budgets changed; its partitions and ECO tile are signed off, and its quad was stopped in the post-route fix's second pass when the session that ran it ended.
 `runs/runs.csv` has a row per run and `runs/signoff.csv` the figures of the last recorded sign-off of each configuration.
 
 | Target | Specification | Release 1.0 (route 12) | Route 16 | Route 17 |
@@ -31,7 +31,7 @@ Route 17 (`runs/route_17.rst`) built every level again from an empty build folde
 | Scan chains | 8 per partition, 4 at the top | every chain shifts, 44 through the quad, and the ECO tile's 8 | every chain shifts at both partitions in the placed database and the final netlist; all 44 chains shift through the quad in its placed database and final netlist (195 to 863 flops a chain) | every chain shifts at both partitions in the placed database and the final netlist; quad not run |
 | Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | missed at every level after three attempts | compute tile -13.5 to +19.5 ps (slow), memory tile -17.8 to +23.0 ps (slow), quad -14.4 to +18.5 ps (slow) and -19.9 to +15.4 ps (fast), missed | compute tile -26.3 to +31.4 ps (slow) and -15.8 to +24.3 ps (fast), memory tile -17.8 to +23.0 ps (slow) and -12.6 to +13.3 ps (fast), missed; quad not run |
 | Static IR drop | 1% per partition, 2% top | partitions pass; quad VDD read at one node per partition (Status) | compute tile 0.43%, memory tile 0.72%; quad's own grid measured at 0.84% (VDD) and 0.98% (VSS) by `make ir-map-quad`, while the sign-off's `ir` check still reads 4.95% at one node (`tool:` row) | partitions pass (`ir` in their sign-off); quad not run |
-| Routing, DRC, LVS | clean | 0 router violations, `routing`, `drc` and `lvs` pass at every level | 0 router violations at every level; `routing`, `drc` and `lvs` pass at every level | partitions: 0 router violations, `routing`, `drc` and `lvs` pass; quad one router violation after detailed routing (M2 spacing at the memory tile's west edge); not finished |
+| Routing, DRC, LVS | clean | 0 router violations, `routing`, `drc` and `lvs` pass at every level | 0 router violations at every level; `routing`, `drc` and `lvs` pass at every level | partitions: 0 router violations, `routing`, `drc` and `lvs` pass; quad one router violation after detailed routing (M2 spacing at the memory tile's west edge), none after the post-route fix's first pass; not finished |
 | Slew and capacitance | 250 ps | partitions pass; quad 147 pins over at SS | partitions pass; quad 11 pins over at SS (9 on request hops into the memory tile), capacitance passes | partitions pass; quad not finished |
 | Memory bus lanes at the quad's global route | every bus net on its lane, overflow near zero | 180 nets off their lanes, 152 in a strip, 632 on M2 to M5; overflow 1,589 | 58, 36 and 58; total wire overflow 167 tracks | 48, 21 and 46; total wire overflow 69 tracks |
 | MAC rate | at least 1.9 MACs per column per cycle | 1.926 | 1.926 | 1.926 |
@@ -55,7 +55,7 @@ Closed at this commit:
 
 Open (each with its figure in `signoff/pending`):
 - the quad's setup: -0.14 ps (ECO quad -0.08 ps) at `north_rx_tag[6]` into tile 3 in route 16, the hop budget's first attempt, and flat timing's hold at `south_tx_valid[0]` (-7.1 ps); the second attempt, route 17, read -96.1 ps at `south_rx_valid[0]` at the quad's global route, where the tiles' registers were clocked about 124 ps before the top's, and has no quad sign-off
-- route 17's quad and ECO quad: detailed routing ended with one violation, the post-route fix, trim, sign-off, the quad's own checks and the IR `tool:` rows were not run to the end
+- route 17's quad and ECO quad: the post-route fix, LVT repair, trim, sign-off, the quad's own checks and the IR `tool:` rows were not run to the end (the router's last violation was gone after the fix's first pass)
 - the quad's slew: 11 pins at SS, nine of them request hops into the memory tile's east edge (the slew row's fourth attempt)
 - the review of the strip and channel rails (`doc/design_review.rst`): a channel fed through one M3 strap, the M7 pitch with no share for the other feeds, and the M6 row in each strip; none is fixed, and the measured drop above stays within the top's 2%
 - the quad's IR check (`tool:` row, 4.95% at one node), the own port-register check at every level, the quad's cell count, the `record` check against route 12's quad, and the quad's hand-off Liberty without arcs at the AXI4-Lite ports
