@@ -77,6 +77,8 @@ The routed tile's north and south ports, read in an OpenSTA session of the route
      - +57.6 to +84 ps, +48.4 and +49.4 ps
      -
 
+The routed tile is ``route_17_compute_tile.png`` (``make final-picture-compute_tile``), with its units coloured by module; the quad has no routed picture in this route.
+
 ``rx_valid`` ends on the enable of a clock gate, whose clock arrives ahead of the registers, behind two of the tile's own hold buffers.
 The port registers stand -26.3 to +31.4 ps from the tile's mean arrival at SS and -15.8 to +24.3 ps at FF (``make port-clocks-compute_tile``), wider than route 16's -13.5 to +19.5 ps.
 
