@@ -119,7 +119,7 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef $(VIEW_CORNERS:%=$(BUILD)/$(1)/views/$(
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
-.SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/stages/$(level)/6_final.stamp \
+.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(BUILD)/stages/$(level)/6_final.stamp \
   $(foreach file,odb spef v def sdc gds,$(BUILD)/$(level)/6_final.$(file)))
 
 .PHONY: $(LEVELS:%=final-%) $(LEVELS:%=gds-%)

@@ -324,11 +324,16 @@ endef
 $(BUILD)/stages/%/5_2_fix.stamp: $(BUILD)/%/5_2_route.odb $$(call fix_libs,$$*) FORCE
 	$(call content_stamp,build/$*/5_2_route.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/lvt_swap.tcl $(STAGE_SCRIPTS)/route_fix.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(call func_sdc,$*) $(call shift_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*) $(call fix_libs,$*),echo "$(call level_settings,$*) $(call fix_settings,$*)")
 
+# The stage writes its database after each pass, so it writes under another name until it ends, and a
+# stopped session leaves nothing that make would take for the stage's result.
 $(BUILD)/%/5_2_fix.odb: $(BUILD)/stages/%/5_2_fix.stamp
+	@rm -f $@ $(BUILD)/$*/5_2_fix_partial.odb
 	$(call run_stage,extract,$(BUILD)/$*/5_2_route.odb,OUTPUT_SPEF=$(BUILD)/$*/5_2_route.spef)
 	$(call routed_sessions,route_fix,5_2_fix,INPUT_DB=$(BUILD)/$*/5_2_route.odb INPUT_SPEF=$(BUILD)/$*/5_2_route.spef \
-	  OUTPUT_DB=$@ PARTITION_SLOW_LIBS='$(PARTITION_SLOW_LIBS_$*)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS_$*)' \
+	  OUTPUT_DB=$(BUILD)/$*/5_2_fix_partial.odb PARTITION_SLOW_LIBS='$(PARTITION_SLOW_LIBS_$*)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS_$*)' \
 	  $(call fix_settings,$*),$(BUILD)/$*/5_2_fix_cut_nets.txt,$(FIX_SESSIONS))
+	mv $(BUILD)/$*/5_2_fix_partial.spef $(BUILD)/$*/5_2_fix.spef
+	mv $(BUILD)/$*/5_2_fix_partial.odb $@
 
 # The last setup misses are repaired on the routed database with its extracted parasitics.
 $(BUILD)/stages/%/5_3_repair.stamp: $(BUILD)/%/$$(call repair_from,$$*).odb FORCE
@@ -364,7 +369,9 @@ $(BUILD)/%/5_4_trim.odb: $(BUILD)/stages/%/5_4_trim.stamp
 	  $(call trim_settings,$*),$(BUILD)/$*/5_4_trim_cut_nets.txt,$(FIX_SESSIONS))
 
 STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_place 4_cts 5_1_grt 5_2_route 5_2_fix 5_3_repair 5_4_trim
-.SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
+# Databases and stamps are not intermediate files, since make rebuilds a chain of those from its start when
+# one of them is missing, whatever the stamps hold.
+.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
   $(BUILD)/$(level)/$(stage).odb $(BUILD)/stages/$(level)/$(stage).stamp) $(BUILD)/$(level)/scan_chains.txt)
 
 .PHONY: $(foreach target,floorplan scan pdn place cts grt route fix repair trim,$(foreach level,$(LEVELS),$(target)-$(level)))
