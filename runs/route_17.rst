@@ -77,7 +77,7 @@ The routed tile's north and south ports, read in an OpenSTA session of the route
      - +57.6 to +84 ps, +48.4 and +49.4 ps
      -
 
-The routed tile is ``route_17_compute_tile.png`` (``make final-picture-compute_tile``), with its units coloured by module; the quad has no routed picture in this route.
+The routed tile is ``route_17_compute_tile.png`` (``make final-picture-compute_tile``), with its units coloured by module, and the routed quad is ``route_17_quad_final.png`` (``make final-picture-quad``).
 
 ``rx_valid`` ends on the enable of a clock gate, whose clock arrives ahead of the registers, behind two of the tile's own hold buffers.
 The port registers stand -26.3 to +31.4 ps from the tile's mean arrival at SS and -15.8 to +24.3 ps at FF (``make port-clocks-compute_tile``), wider than route 16's -13.5 to +19.5 ps.
@@ -108,12 +108,62 @@ The three hold buffers cost about 100 ps at SS, and with the tree stage's balanc
 
 Detailed routing took 109.6 min and ended at its 64th iteration with one violation left, an M2 spacing fault of ``bridge_addr[6]`` at the memory tile's west edge; route 16's quad had none after about 12 min.
 The post-route fix's first pass added 62 cells in the shift mode at SS (slew violators 76 to 9) and routed 65 nets again, after which no router violation was left and setup and hold held at +641.0 and +28.0 ps.
-Its second pass (2 cells) was routing when the session that ran it ended, and the later stages were not reached, so route 17's quad has no final timing and no sign-off, and the ECO quad was not built.
+Its three passes added 65 cells in 79 min, slowed by the route 18 runs beside them.
+
+The global route's clock figures did not hold after routing.
+In an OpenSTA session of the routed quad with its extracted SPEF, the top's register taps reach their registers at 771 to 794 ps and the partitions' registers at 763 to 789 ps (pin arrival plus the view's insertion), so the two are balanced within about 30 ps and the 124 ps above was the global route's estimate of the clock wires.
+The misses that remain after routing are the hold buffers in front of the tiles' valid and ``peer_up`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup (SS)
+     - Worst hold (FF)
+     - Note
+   * - detailed route, extracted
+     - -65.6 ps at ``east_peer_up``
+     - +6.4 ps
+     -
+   * - LVT repair
+     - -28.0 ps at ``east_peer_up``, TNS -206.6 ps
+     - +6.4 ps
+     - 50 endpoints under the trim's 14 ps margin
+   * - hold-buffer trim
+     - -9.5 ps at ``north_rx_valid[2]``
+     - +6.4 ps
+     - 42 hold buffers off, 34 cells resized, every removal stopped by the 11 ps hold margin
+   * - final (flow)
+     - -9.6 ps, TNS -32.4 ps
+     - +6.3 ps (func), +8.1 ps (shift)
+     - 7 slew pins at SS
+   * - sign-off
+     - -9.132 ps at ``north_rx_valid[2]`` into tile 2, 5 of 3,027 endpoints, -29.95 ps in all
+     - +5.7 ps (func), +7.4 ps (shift)
+     - SIGNOFF OPEN: 26 checks pass, drc and lvs among them; ir, slack, electrical (7 slew pins) and record open on their pending rows
+
+The final misses are ``north_rx_valid[2]`` into tile 2 (-9.6 ps), ``m_axis_tready`` into the memory tile (-9.1 ps), ``south_rx_valid[0]`` into tile 0 (-5.7 ps), ``east_peer_up`` into tile 3 (-5.5 ps) and ``north_rx_valid[0]`` into tile 0 (-2.4 ps)::
+
+  Startpoint: north_rx_valid[2] (input port clocked by core_clk)
+  Endpoint: u_tile2 (rising edge-triggered flip-flop clocked by core_clk)
+                        784.9  784.9   clock network delay (propagated)
+                        457.7 1242.6 v input external delay
+       1    0.5    8.1   19.4 1264.2 v hold8558/Y (BUFx3_ASAP7_75t_L)
+       1    0.5    8.7   20.6 1284.8 v hold5833/Y (BUFx2_ASAP7_75t_L)
+       1    0.6    8.9   20.9 1305.6 v hold8559/Y (BUFx2_ASAP7_75t_L)
+       1    1.1   10.7   22.3 1327.9 v input183/Y (BUFx2_ASAP7_75t_L)
+       2    4.0   14.7   24.0 1351.9 v hold5834/Y (BUFx4f_ASAP7_75t_L)
+                        492.6 1509.8   clock network delay (propagated)
+                       -136.9 1342.9   library setup time
+                                -9.6   slack (VIOLATED)
+
+The trim took hold buffers off these paths or resized them until the next change would leave less than 11 ps of hold at FF, while the sending side's outputs kept 20 ps or more of setup after their own trim (``north_tx_valid[0]`` +39.6 ps, ``north_link_up[2]`` +42.6 ps).
+Route 18 (``runs/route_18.rst``) tried a shorter clock trunk.
 
 What failed or went unchecked
 -----------------------------
 
-- The quad and the ECO quad have no route 17 sign-off; route 16's quad stays the last one signed (SIGNOFF OPEN, setup -0.136 ps at ``north_rx_tag[6]``).
-- The quad's own checks (scan shift, flat timing, port registers, pin order and SLVT share of the quad) were not run on route 17.
+- The quad misses setup at sign-off (SIGNOFF OPEN); route 16's quad, -0.136 ps, stays the closest to closing.
+- The ECO quad was not built on route 17, and the quad's own checks (scan shift, flat timing, port registers, pin order and SLVT share of the quad) were not run on it.
+- The quad's slew: 7 pins over at SS, the worst ``u_memory/tile3_req_wdata[42]`` at 354.1 ps, against route 16's 11.
 - The compute tile's hold at sign-off (+6.75 ps) is below the plan's 9.7 ps hold margin, and its port registers stand further from the mean than in route 16.
-- The clock balance between the quad's registers and the tiles' after global route is read from the stage report above; its cause (the top's register taps or the tiles' pin taps) was not traced.

@@ -155,3 +155,8 @@ route_17,2026-12-25,bf5e828,compute_tile,final (LVT repair),5.4,0,7.7,,0,16809,c
 route_17,2026-12-25,bf5e828,memory_tile,final,10.3,0,10.3,,0,18298,clean build; 80.9 min detailed route on 5 threads beside the compute tile's; SIGNOFF PASS (29 checks) +10.305/+10.293 ps
 route_17,2026-12-25,bf5e828,quad,global route,-96.1,-2511.3,-7.3,69,,,route 16's quad constraints on route 17's tile views; tiles' registers clocked about 124 ps before the top's at the global route's estimate
 route_17,2026-12-25,bf5e828,quad,detailed route,,,,,1,,109.6 min; 64 iterations; one M2 spacing fault at the memory tile's west edge, gone after the post-route fix's first pass (62 cells); stopped in its second pass at the end of the session
+route_17,2026-12-25,0eb82b4,quad,post-route fix (shift),,,28.0,,0,,three passes; 65 cells added; slew violators 76 to 9; 79.2 min beside route 18; second session of the stage after the first was stopped in its third pass
+route_17,2026-12-25,0eb82b4,quad,hold-buffer trim,-9.5,-21.6,6.4,,0,,42 hold buffers off and 34 cells resized after the LVT repair (-28.0 ps at east_peer_up); every further removal stopped by the 11 ps hold margin
+route_17,2026-12-25,0eb82b4,quad,final,-9.6,-32.4,6.3,,0,1502.2,north_rx_valid[2] into tile 2 behind four hold buffers; m_axis_tready -9.1 and east_peer_up -5.5 ps; 7 slew pins at SS; sign-off setup -9.132 ps (5 endpoints); drc and lvs pass; ir tool row tried again (4.9496%)
+route_18,2026-12-25,0eb82b4,quad,global route,-170.2,-4739.3,-21.2,,,,TRUNK_STEP=100 on the command line; every register aimed at 640.1 ps (744.5 in route 17); 117 hold buffers at the tree stage (40)
+route_18,2026-12-25,0eb82b4,quad,detailed route,-153.1,,64.5,,0,,37.0 min; extracted figures at south_rx_valid[3] into tile 3 (route 17: -65.7 and +31.6 ps); stopped before the post-route fix
