@@ -70,14 +70,15 @@ set_output_delay {*}$core -max [expr {0.62 * $core_period}] $neighbor_data_outpu
 set_output_delay {*}$core -min -60 $neighbor_data_outputs
 
 # Valid, tag, credit and link-up reach registers close to the receiving tile's pins as well as deep ones,
-# so their sending side takes the hold share.
+# so their sending side takes the hold share. The receiving side of valid, tag and credit keeps hold
+# buffers in front of the tile's pins that the sending side does not need, so it gets 2% more of the hop.
 set neighbor_control_inputs [get_ports {north_rx_valid north_rx_tag north_tx_credit
                                         south_rx_valid south_rx_tag south_tx_credit}]
-set_input_delay {*}$core -max [expr {0.45 * $core_period}] $neighbor_control_inputs
+set_input_delay {*}$core -max [expr {0.43 * $core_period}] $neighbor_control_inputs
 set_input_delay {*}$core -min 0 $neighbor_control_inputs
 set neighbor_control_outputs [get_ports {north_tx_valid north_tx_tag north_rx_credit
                                          south_tx_valid south_tx_tag south_rx_credit}]
-set_output_delay {*}$core -max [expr {0.62 * $core_period}] $neighbor_control_outputs
+set_output_delay {*}$core -max [expr {0.64 * $core_period}] $neighbor_control_outputs
 set_output_delay {*}$core -min -100 $neighbor_control_outputs
 set_input_delay {*}$core -max [expr {0.41 * $core_period}] [get_ports {north_peer_up south_peer_up}]
 set_input_delay {*}$core -min 0 [get_ports {north_peer_up south_peer_up}]
