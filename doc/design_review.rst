@@ -268,11 +268,11 @@ The reviewer recomputed the percentages, the setup and hold sums of each pair in
    * - The compute tile keeps a minimum output delay of zero on its north and south outputs, so a tile that closes with 8 ps of fast path leaves the strip 100 ps of hold to add within its 81 ps of setup budget at SS.
      - serious
      - The tile's north and south outputs have a minimum delay of -60 ps and ``rx_data`` -40 ps, and the strip adds the last 40 ps on valid, tag, credit and ``link_up``. The tile cannot take the quad's whole -100 ps, since 108 ps at the fast corner is about 250 ps at the slow one, its whole launch side.
-     - route 17: the compute tile signs off with these minimum delays, and the quad's sign-off reads +5.7 ps of hold at the fast corner
+     - route 17: the compute tile signs off with these minimum delays; the quad's sign-off reads +5.7 ps of hold at the fast corner in route 17 and +4.7 ps in route 19
    * - The two rows to a neighbor quad leave 1.2 ps of the period, while the plan lets port registers stand 15 ps from their level's mean, so a late launch or an early capture of 15 ps misses by about 15 ps with every level inside its budget.
      - serious
      - The tile's north and south outputs take 72% (``link_up`` 76%) and its inputs 57%, so the strips get 10% of the period on the way out and 12% on the way in, about 20 ps more than route 16's strips used, and a tile clocked 15 ps late at launch or early at capture is absorbed there.
-     - route 17: the compute tile signs off, and the quad's sign-off misses by 9.1 ps at ``north_rx_valid[2]``, whose receiving strip keeps hold buffers in front of the tile's pin (``quad:slack``)
+     - route 17: the compute tile signs off, and the quad's sign-off misses by 9.1 ps at ``north_rx_valid[2]``, whose receiving strip keeps hold buffers in front of the tile's pin; route 19 gives that side 2% more of the hop and meets every north and south port (worst +5.4 ps)
    * - The notes gave the two sides' shortest paths as about 110 ps, while the budgets ask for 116 ps, so some hold buffers are needed even at 100 ps of skew.
      - minor
      - The notes now say which sides take them.

@@ -27,8 +27,8 @@ For hold their minimum delays add up to at most -92 ps, the skew's negative plus
      - 457.7 ps (45%), leaving 529.5 ps to the receiver
      - -60 ps, -40 ps
    * - ``tx_valid``, ``tx_tag`` to ``rx_valid``, ``rx_tag``; ``rx_credit`` to ``tx_credit``
-     - 630.7 ps (62%), leaving 356.5 ps to the sender
-     - 457.7 ps (45%), leaving 529.5 ps to the receiver
+     - 651.0 ps (64%), leaving 336.2 ps to the sender
+     - 437.4 ps (43%), leaving 549.8 ps to the receiver
      - -100 ps, 0
    * - ``link_up`` to ``peer_up``
      - 671.4 ps (66%), leaving 315.8 ps to the sender
@@ -36,7 +36,8 @@ For hold their minimum delays add up to at most -92 ps, the skew's negative plus
      - -100 ps, 0
 
 Each side's figure is the period less its delay and the 30 ps of setup uncertainty.
-A sending side of 356.5 ps, the skew, the uncertainty and a receiving side of 529.5 ps add up to 1,016.0 ps of the 1,017.2 ps period.
+In every row the sending side, the skew, the uncertainty and the receiving side add up to 1,016.0 ps of the 1,017.2 ps period.
+Valid, tag and credit give the receiver 20 ps more than the words do, because their receiving paths keep hold buffers in front of the tile's pins.
 At the fast corner each quad's sign-off holds a side to at least its minimum delay's negative plus its own 8 ps of hold uncertainty, so the two sides of every pair add up to at least 116 ps against the 108 ps of the skew and one hold uncertainty.
 The receiving registers of valid, tag, credit and ``peer_up`` include some right behind the tile's pins as well as deep ones, so these inputs keep a minimum delay of zero and their sending side, which starts at a register in the tile or in the link monitor, takes the hold share.
 Without hold buffers the shortest paths on the two sides of a link add up to about 110 ps at the fast corner, against the 116 ps that these minimum delays ask, so the data inputs and the other outputs take a few buffers.

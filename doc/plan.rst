@@ -280,7 +280,7 @@ Port budgets
 The quad's budgets are the specification's: north and south links 40% of ``core_clk``, east link 45%, stream port 50%, AXI4-Lite 55% of ``cfg_clk``, every other port 50%.
 Each is counted from the mean clock arrival at the port registers.
 The north and south links meet an identical quad, whose clock may arrive up to 100 ps earlier or later, so each output and the neighbor's input that it drives split the period less that skew between them.
-Their delays are therefore set above 40%: 62% on the word and credit outputs and 45% on their inputs, 66% on ``link_up`` and 41% on ``peer_up``, with minimum delays of -60 ps on the data outputs and -40 ps on their inputs, and -100 ps on the other outputs and zero on their inputs (Integration notes, Abutment).
+Their delays are therefore set above 40%: 62% on the word outputs and 45% on their inputs, 64% on valid, tag and credit outputs and 43% on their inputs, 66% on ``link_up`` and 41% on ``peer_up``, with minimum delays of -60 ps on the data outputs and -40 ps on their inputs, and -100 ps on the other outputs and zero on their inputs (Integration notes, Abutment).
 
 Partition budgets follow from the top's wires between them.
 
@@ -299,12 +299,18 @@ Partition budgets follow from the top's wires between them.
      - 458 ps
      - 55% in and out
      - 0, 0
-   * - tile to neighbor quad, words and credits
+   * - tile to neighbor quad, words
      - 255 ps
      - 102 ps strip and port buffer, 100 ps skew, 122 ps in the neighbor's strip
      - 437 ps in the neighbor's tile
      - 72% out, 57% in
-     - -60 ps, 0 (-40 ps on words)
+     - -60 ps, -40 ps
+   * - tile to neighbor quad, valid, tag and credit
+     - 255 ps
+     - 81 ps strip and port buffer, 100 ps skew, 142 ps in the neighbor's strip
+     - 437 ps in the neighbor's tile
+     - 72% out, 57% in
+     - -60 ps, 0
    * - tile to neighbor quad, ``link_up`` to ``peer_up``
      - 214 ps
      - 102 ps strip and enable gate, 100 ps skew, 163 ps in the neighbor's strip and enable gate
@@ -343,8 +349,8 @@ Partition budgets follow from the top's wires between them.
      - 0, 0
 
 The launch and capture columns are the period less the partition's budget, and the capture side's share already holds the 30 ps of setup uncertainty.
-The rows to a neighbor quad also take the uncertainty off the launch side, because each quad's sign-off takes it off its own side, and both rows add up to 1,016 ps.
-Their strips get 10% of the period on the way out and 12% (16% on ``peer_up``) on the way in, about 20 ps more each than the strips of route 16 used, so that a tile clocked up to about 15 ps late at the launch or early at the capture is absorbed there.
+The rows to a neighbor quad also take the uncertainty off the launch side, because each quad's sign-off takes it off its own side, and each of them adds up to 1,016 ps.
+Their strips get 10% of the period on the way out and 12% on the way in for the words, 8% and 14% for valid, tag and credit, whose receiving strip holds the hold buffers in front of the tile's pins, and 10% and 16% for ``link_up`` to ``peer_up``.
 For hold, the tile holds every north and south output to at least 68 ps after the clock at the fast corner, the words' whole share, and the strip adds the last 40 ps on valid, tag, credit and ``link_up``.
 The tile cannot take all of the 108 ps, since a path that long at the fast corner takes about 250 ps at the slow one, the whole launch side that 72% leaves.
 A row closes when it adds up to at most 1,017 ps, and every row does.

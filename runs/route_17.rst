@@ -158,7 +158,7 @@ The final misses are ``north_rx_valid[2]`` into tile 2 (-9.6 ps), ``m_axis_tread
                                 -9.6   slack (VIOLATED)
 
 The trim took hold buffers off these paths or resized them until the next change would leave less than 11 ps of hold at FF, while the sending side's outputs kept 20 ps or more of setup after their own trim (``north_tx_valid[0]`` +39.6 ps, ``north_link_up[2]`` +42.6 ps).
-Route 18 (``runs/route_18.rst``) tried a shorter clock trunk.
+Route 18 (``runs/route_18.rst``) tried a shorter clock trunk, and route 19 (``runs/route_19.rst``) gives the receiving side of valid, tag and credit 2% more of the hop.
 
 What failed or went unchecked
 -----------------------------

@@ -160,3 +160,7 @@ route_17,2026-12-25,0eb82b4,quad,hold-buffer trim,-9.5,-21.6,6.4,,0,,42 hold buf
 route_17,2026-12-25,0eb82b4,quad,final,-9.6,-32.4,6.3,,0,1502.2,north_rx_valid[2] into tile 2 behind four hold buffers; m_axis_tready -9.1 and east_peer_up -5.5 ps; 7 slew pins at SS; sign-off setup -9.132 ps (5 endpoints); drc and lvs pass; ir tool row tried again (4.9496%)
 route_18,2026-12-25,0eb82b4,quad,global route,-170.2,-4739.3,-21.2,,,,TRUNK_STEP=100 on the command line; every register aimed at 640.1 ps (744.5 in route 17); 117 hold buffers at the tree stage (40)
 route_18,2026-12-25,0eb82b4,quad,detailed route,-153.1,,64.5,,0,,37.0 min; extracted figures at south_rx_valid[3] into tile 3 (route 17: -65.7 and +31.6 ps); stopped before the post-route fix
+route_19,2026-12-25,b42678b,quad,global route,-126.4,-2052.9,-5.9,75,,,valid tag and credit at 64% out and 43% in; 26 hold buffers at the tree stage; worst at a configuration read-back register
+route_19,2026-12-25,b42678b,quad,detailed route,,,,,1,,63.2 min on 10 threads beside other runs; one M2 spacing violation left; cleared by the post-route fix (67 cells; slew violators 91 to 24)
+route_19,2026-12-25,b42678b,quad,hold-buffer trim,-8.7,-8.7,5.2,,0,,32 hold buffers off and 16 cells resized after the LVT repair (-51.9 ps at east_peer_up); every north and south port met
+route_19,2026-12-25,b42678b,quad,final,-12.6,-13.9,4.7,,0,1509.1,m_axis_tready into the memory tile and east_peer_up -1.4 ps; worst north or south port +5.3 ps; sign-off setup -12.429 ps (2 endpoints) hold +4.7 ps; 23 slew pins at SS
