@@ -74,4 +74,4 @@ What failed or went unchecked
 - The full sign-off run had no partition sign-off runs beside it in its build folder, so ``levels`` failed, and the run drew no partition power: ``power`` read 3.9 mW and ``ir`` 0.45%, which passed. With route 17's partition runs copied in (the same partitions), a run of ``levels`` alone passes and a run of ``power`` and ``ir`` alone reads 124.28 mW and 4.95% at the memory tile's single node, as in route 17 (the ``tool:`` row); those are the figures we keep.
 - The compute tile's constraints keep their comment on the quad's 62%, which now holds for the words alone, since an edit there would rebuild the tile.
 - No ECO quad was built on route 19, and ``make ir-map-quad`` was not run on it.
-- The quad's own checks: scan shift passes in the placed database (44 chains), and its run on the final netlist was stopped at a 20 min time-out and not repeated; SLVT share 0% and pin order pass; port registers -24.4 to +23.2 ps (SS) and -31.5 to +17.1 ps (FF) against 15 ps; flat timing passes in shift and misses in func, hold -10.4 ps at FF from tile 0's ``tx_tag[1]`` register to ``north_tx_tag[1]`` (the -100 ps minimum output delay read flat, which sign-off on the views passes) and setup -6.6 ps at SS at ``m_axis_tready``.
+- The quad's own checks: scan shift passes in the placed database and the final netlist (44 chains of 195 to 863 flops); SLVT share 0% and pin order pass; port registers -24.4 to +23.2 ps (SS) and -31.5 to +17.1 ps (FF) against 15 ps; flat timing passes in shift and misses in func, hold -10.4 ps at FF from tile 0's ``tx_tag[1]`` register to ``north_tx_tag[1]`` (the -100 ps minimum output delay read flat, which sign-off on the views passes) and setup -6.6 ps at SS at ``m_axis_tready``.

@@ -29,7 +29,7 @@ Route 19 (`runs/route_19.rst`) rebuilt the quad from its power grid stage at com
 | Quad aspect | about 6.5 times as wide as tall | 806.5 x 124.5 um (6.48) | 807.1 x 124.5 um (6.48) | unchanged |
 | Channels | at most 10 um | 10 um | 10 um | unchanged |
 | SLVT share | at most 32% of cells | 0% at every level | 0% at every level, in the synthesized and final netlists | 0% in both partitions' synthesized and final netlists, and in route 19's quad (`make slvt-share-quad`) |
-| Scan chains | 8 per partition, 4 at the top | every chain shifts, 44 through the quad, and the ECO tile's 8 | every chain shifts at both partitions in the placed database and the final netlist; all 44 chains shift through the quad in its placed database and final netlist (195 to 863 flops a chain) | every chain shifts at both partitions in the placed database and the final netlist; route 19's quad: all 44 chains shift in its placed database; the run on its final netlist was stopped at a 20 min time-out and not repeated |
+| Scan chains | 8 per partition, 4 at the top | every chain shifts, 44 through the quad, and the ECO tile's 8 | every chain shifts at both partitions in the placed database and the final netlist; all 44 chains shift through the quad in its placed database and final netlist (195 to 863 flops a chain) | every chain shifts at both partitions in the placed database and the final netlist; route 19's quad: all 44 chains shift in its placed database and final netlist |
 | Port registers near the mean arrival | own limit 15 ps (10 ps memory tile) | missed at every level after three attempts | compute tile -13.5 to +19.5 ps (slow), memory tile -17.8 to +23.0 ps (slow), quad -14.4 to +18.5 ps (slow) and -19.9 to +15.4 ps (fast), missed | compute tile -26.3 to +31.4 ps (slow) and -15.8 to +24.3 ps (fast), memory tile -17.8 to +23.0 ps (slow) and -12.6 to +13.3 ps (fast), quad -24.4 to +23.2 ps (slow) and -31.5 to +17.1 ps (fast), missed |
 | Static IR drop | 1% per partition, 2% top | partitions pass; quad VDD read at one node per partition (Status) | compute tile 0.43%, memory tile 0.72%; quad's own grid measured at 0.84% (VDD) and 0.98% (VSS) by `make ir-map-quad`, while the sign-off's `ir` check still reads 4.95% at one node (`tool:` row) | partitions pass (`ir` in their sign-off); quad's `ir` check tried again with signoff 1.6d, 4.95% at one node as before (`tool:` row); `make ir-map-quad` not run |
 | Routing, DRC, LVS | clean | 0 router violations, `routing`, `drc` and `lvs` pass at every level | 0 router violations at every level; `routing`, `drc` and `lvs` pass at every level | partitions: 0 router violations, `routing`, `drc` and `lvs` pass; quad one router violation after detailed routing (M2 spacing), none after the post-route fix; `routing`, `drc` and `lvs` pass |
@@ -57,7 +57,7 @@ Closed at this commit:
 
 Open (each with its figure in `signoff/pending`):
 - the quad's setup: -12.4 ps at `m_axis_tready` into the memory tile and -1.2 ps at `east_peer_up` into tile 3 in route 19, two ports under the specification's own budgets that route 16 met; the memory tile's clock arrives about 30 ps before the reference register's, and the derates on the two clock paths cost about 63 ps more
-- routes 17 and 19 have no ECO quad, so the ECO quad's figures are route 16's; route 19's quad passes its own scan shift (placed database only; the final netlist's run was stopped at a time-out), SLVT and pin order checks, misses port registers (-24.4 to +23.2 ps at SS) and flat timing (func fast hold -10.4 ps at `north_tx_tag[1]`, the hop's -100 ps minimum output delay read flat, and func slow -6.6 ps at `m_axis_tready`), and `make ir-map-quad` was not run on it
+- routes 17 and 19 have no ECO quad, so the ECO quad's figures are route 16's; route 19's quad passes its own scan shift (placed database and final netlist), SLVT and pin order checks, misses port registers (-24.4 to +23.2 ps at SS) and flat timing (func fast hold -10.4 ps at `north_tx_tag[1]`, the hop's -100 ps minimum output delay read flat, and func slow -6.6 ps at `m_axis_tready`), and `make ir-map-quad` was not run on it
 - the quad's slew: 23 pins at SS in route 19 (7 in route 17, 11 in route 16): the scan enable of tile 2's north link monitor behind one buffer (850 ps) and request hops into the memory tile's east edge (the slew row's fourth attempt)
 - the review of the strip and channel rails (`doc/design_review.rst`): a channel fed through one M3 strap, the M7 pitch with no share for the other feeds, and the M6 row in each strip; none is fixed, and the measured drop above stays within the top's 2%
 - the quad's IR check (`tool:` row, 4.95% at one node), the own port-register check at every level, the quad's cell count, the `record` check against route 12's quad, and the quad's hand-off Liberty without arcs at the AXI4-Lite ports
