@@ -4,9 +4,9 @@ Orbetello-MET is one quad of a radio-baseband DSP array in ASAP7 at 983.04 MHz: 
 Tiles pass 32-bit words to their neighbors, and to the neighbor quads north and south, over registered links under credits.
 The quad is a strip 6.5 times as wide as it is tall, so that sixteen quads stack in one column.
 
-![Routed quad](runs/route_17_quad_final.png)
+![Routed quad](runs/route_19_quad_final.png)
 
-The routed quad of route 17, 807.1 x 124.5 um (`make final-picture-quad`): the memory tile at the west end and tiles 0 to 3, with the top's cells in the strips and channels.
+The routed quad of route 19, 807.1 x 124.5 um (`make final-picture-quad`): the memory tile at the west end and tiles 0 to 3, with the top's cells in the strips and channels.
 
 ## Targets and results
 
