@@ -25,8 +25,8 @@ FINAL_PARTITION_FAST_LIBS_quad := $(foreach level,$(PARTITIONS),build/$(level)/v
 # The final stage reads the routed database after its repair, which swaps cells to LVT on the paths that
 # miss setup and leaves the wires as they are.
 FINAL_FROM := 5_3_repair
-# The quad's last stage takes hold buffers off the paths that miss setup (5_4_trim, stages.mk)
-quad_FINAL_FROM := 5_4_trim
+# The quad's last stage repairs slew on its routed wires (5_5_slew, stages.mk), after the hold-buffer trim
+quad_FINAL_FROM := 5_5_slew
 final_from = $(or $($(1)_FINAL_FROM),$(FINAL_FROM))
 
 final_inputs = build/$(1)/$(call final_from,$(1)).odb $(FINAL_SCRIPTS) $(call func_sdc,$(1)) $(call shift_sdc,$(1)) \

@@ -368,13 +368,37 @@ $(BUILD)/%/5_4_trim.odb: $(BUILD)/stages/%/5_4_trim.stamp
 	  OUTPUT_DB=$@ PARTITION_SLOW_LIBS='$(PARTITION_SLOW_LIBS_$*)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS_$*)' \
 	  $(call trim_settings,$*),$(BUILD)/$*/5_4_trim_cut_nets.txt,$(FIX_SESSIONS))
 
-STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_place 4_cts 5_1_grt 5_2_route 5_2_fix 5_3_repair 5_4_trim
+# ROUTED SLEW REPAIR
+# The levels in SLEW_LEVELS repair slew on the extraction of their last routed database (slew_fix.tcl). The
+# post-route fix repairs slew on Steiner estimates, and a net routed far from its estimate passed it: quad
+# route 19 kept 23 pins over the limit, 850 ps at a read-back net routed around the memory tile. A net
+# over the limit takes a buffer at the middle of its wire's resistance, and a memory bus lane, whose net
+# stays as placed, a larger driver where that brings it within the limit.
+SLEW_LEVELS := quad
+SLEW_BUFFER := BUFx12f_ASAP7_75t_L
+SLEW_PASSES := 3
+slew_settings = SLEW_BUFFER=$(SLEW_BUFFER) SLEW_PASSES=$(SLEW_PASSES) ECO_CUT_NETS=$(BUILD)/$(1)/5_5_slew_cut_nets.txt \
+  ECO_CONGESTION_ITERATIONS=$(ECO_CONGESTION_ITERATIONS)
+
+$(BUILD)/stages/%/5_5_slew.stamp: $(BUILD)/%/5_4_trim.odb FORCE
+	$(call content_stamp,build/$*/5_4_trim.odb $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/slew_fix.tcl $(STAGE_SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS)/corners.tcl $(call func_sdc,$*) $(PARTITION_SLOW_LIBS_$*) $(PARTITION_FAST_LIBS_$*),echo "$(call level_settings,$*) $(call slew_settings,$*)")
+
+# As the post-route fix, the stage writes under another name until it ends.
+$(BUILD)/%/5_5_slew.odb: $(BUILD)/stages/%/5_5_slew.stamp
+	@rm -f $@ $(BUILD)/$*/5_5_slew_partial.odb $(BUILD)/$*/5_5_slew_partial.spef
+	$(call run_stage,extract,$(BUILD)/$*/5_4_trim.odb,OUTPUT_SPEF=$(BUILD)/$*/5_4_trim.spef)
+	$(call routed_sessions,slew_fix,5_5_slew,INPUT_DB=$(BUILD)/$*/5_4_trim.odb INPUT_SPEF=$(BUILD)/$*/5_4_trim.spef \
+	  OUTPUT_DB=$(BUILD)/$*/5_5_slew_partial.odb PARTITION_SLOW_LIBS='$(PARTITION_SLOW_LIBS_$*)' PARTITION_FAST_LIBS='$(PARTITION_FAST_LIBS_$*)' \
+	  $(call slew_settings,$*),$(BUILD)/$*/5_5_slew_cut_nets.txt,$(FIX_SESSIONS))
+	mv $(BUILD)/$*/5_5_slew_partial.odb $@
+
+STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_place 4_cts 5_1_grt 5_2_route 5_2_fix 5_3_repair 5_4_trim 5_5_slew
 # Databases and stamps are not intermediate files, since make rebuilds a chain of those from its start when
 # one of them is missing, whatever the stamps hold.
 .NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
   $(BUILD)/$(level)/$(stage).odb $(BUILD)/stages/$(level)/$(stage).stamp) $(BUILD)/$(level)/scan_chains.txt)
 
-.PHONY: $(foreach target,floorplan scan pdn place cts grt route fix repair trim,$(foreach level,$(LEVELS),$(target)-$(level)))
+.PHONY: $(foreach target,floorplan scan pdn place cts grt route fix repair trim slew,$(foreach level,$(LEVELS),$(target)-$(level)))
 $(LEVELS:%=floorplan-%): floorplan-%: $(BUILD)/%/2_1_floorplan.odb
 $(LEVELS:%=scan-%): scan-%: $(BUILD)/%/2_2_scan.odb
 $(LEVELS:%=pdn-%): pdn-%: $(BUILD)/%/2_3_pdn.odb
@@ -385,6 +409,7 @@ $(LEVELS:%=route-%): route-%: $(BUILD)/%/5_2_route.odb
 $(LEVELS:%=fix-%): fix-%: $(BUILD)/%/5_2_fix.odb
 $(LEVELS:%=repair-%): repair-%: $(BUILD)/%/5_3_repair.odb
 $(TRIM_LEVELS:%=trim-%): trim-%: $(BUILD)/%/5_4_trim.odb
+$(SLEW_LEVELS:%=slew-%): slew-%: $(BUILD)/%/5_5_slew.odb
 
 # PICTURES
 PICTURE_WIDTH := 640
