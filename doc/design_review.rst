@@ -171,8 +171,8 @@ The reviewer recomputed the track, pin, repeater and area figures and found them
      - route 12's slews, read in route 13
    * - A configuration net whose placement estimate runs over the memory tile gets buffers that are legalized into a strip up to 62 um away, and its route (about 130 um) passes 200 ps.
      - serious
-     - The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets; it extracts again and repeats while one is over the limit.
-     - not yet run (the quad was not routed in route 13)
+     - The quad's routed slew repair, after the hold-buffer trim, times slew on the extraction and buffers each net over the limit at the middle of its routed wire's resistance (plan, Routed slew repair); it extracts again and repeats while one is over the limit.
+     - route 20: no configuration or scan enable net over the limit after the stage
    * - The strip derivation gave 115 um for 200 ps but its stated terms sum to 176 ps there.
      - minor
      - The driver's 21 ps at no load and the sink pins' 1 fF, which were left out of the text, are stated.

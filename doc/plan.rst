@@ -463,7 +463,7 @@ The trial (route 13) made it worse. The estimate runs straight over the tiles an
 Global route overflowed by 6,420 and a configuration read path missed setup by 650 ps, against 832 and 231 ps without the bound, so it is not kept.
 
 A net whose estimate runs straight over a partition gets buffers that are legalized into a strip, up to 62 um from where the estimate put them.
-The post-route fix repairs slew on the extracted parasitics of every net but the memory buses and routes the new buffers' nets. It then extracts again and repeats while a slew violator is left (Post-route fix).
+After routing, the post-route fix repairs slew on Steiner estimates, and the quad's routed slew repair then judges every net on its extracted wire (Post-route fix, Routed slew repair).
 The configuration stages themselves stand beside the configuration pins, which now lie in the middle of a tile's west edge, and their paths to the bridge in the west strip are the quad's worst at global route (-231 ps in route 13 without the bound), so the next step is a stage placement that shortens the run past the memory tile.
 
 In route 14 the south strip along the memory tile carried three and a half times the wiring of the north strip on M4 and M6, and after the channel walls were removed it held almost all of the quad's global route overflow (93% and 82% of its M4 and M6 tracks in use, against 27% and 16% in the north strip).
@@ -577,7 +577,7 @@ On the quad (route 14) the stage repaired 85 slew violations with 83 buffers, an
 It was stopped, and the quad of route 14 was finished without its post-route fix and hold-buffer trim, which share that procedure.
 The incremental global route of the post-route stages now keeps its overflow after three congestion iterations, since its guides only estimate the changed nets and lead the detailed router, which clears the rest.
 With that bound the quad's fix took its first parasitics update in seconds (route 15).
-Its slew repair times the changed nets on Steiner estimates, so it does not see a net whose routed wire detours far from its estimate, and four configuration read nets kept 0.58 to 0.84 ns of slew through three passes (route 15).
+Its slew repair works on Steiner estimates, so it does not see a net whose routed wire detours far from its estimate, which the quad's routed slew repair covers.
 The quad repairs its shift mode at the slow corner alone with its 25 ps margin, since its scan inputs' budgets count from the register nearest the mean arrival at the corners that a session loads, and sign-off loads one.
 Every shift-mode repair and report reads copies of the sequential libraries in which the clock gates pass the clock whatever ENA and SE are, because OpenSTA passes no edge through a gate whose SE is held at 1 and would leave every register behind a gate untimed.
 
@@ -645,6 +645,20 @@ Sign-off times one corner a session, which moves the register that the port budg
 Up to route 12 the margins were 8 ps of setup, which covered that shift, and 10 ps of hold, which covered it with the longer net that a removed buffer leaves.
 They are now the spreads between two clean builds, rounded up (Timing margins), which cover the shift as well.
 A 20 ps margin, which would also cover the 10 to 11 ps by which the views read partition inputs better than flat timing, was tried on route 8 and not kept, because hold at ``m_axis_tready`` leaves no buffer to remove and the sizing made that input worse in flat timing.
+
+Routed slew repair
+------------------
+
+A net whose Steiner estimate crosses the memory tile or a compute tile is routed round it through the strips and channels, often on M2 and M3, and can end several times longer than its estimate.
+Two such nets passed the post-route fix in route 19: a configuration read-back net with 124 um between its pins ran over 443 um of wire (east along the south strip, up the channel beside the memory tile on M3 and back along the north strip) and reached 850 ps, and the scan enable of tile 2's north link monitor reached 420 ps at its 13 pins.
+
+The quad's last stage (``5_5_slew``, after the hold-buffer trim) therefore judges slew on the extraction of the routed database, at the slow and fast corners.
+For each net with a pin over the limit it follows the routed wire from the driver to the worst pin, with the resistance of each segment from its layer's sheet resistance and width, and inserts a BUFx12f where half of that resistance lies behind it.
+The loads beyond that point move to the buffer.
+Where the point lies over a partition, the buffer goes to the placeable point of the wire nearest to it in resistance, and a point with less than 25% or more than 75% of the resistance behind it is not taken.
+A memory bus lane keeps its net as placed (Memory bus lanes), so a lane, and any net without a usable point, has its driver sized up within its family instead.
+Each size is timed on the extraction, since the wire stays, and the first that brings the pin within its limit is kept if no other pin goes over the limit and neither the worst setup nor the worst hold slack falls.
+Only the changed nets are routed again, the block is extracted in a session of its own, and the stage repeats while a pin is over, at most three times.
 
 Release
 -------

@@ -164,3 +164,6 @@ route_19,2026-12-25,b42678b,quad,global route,-126.4,-2052.9,-5.9,75,,,valid tag
 route_19,2026-12-25,b42678b,quad,detailed route,,,,,1,,63.2 min on 10 threads beside other runs; one M2 spacing violation left; cleared by the post-route fix (67 cells; slew violators 91 to 24)
 route_19,2026-12-25,b42678b,quad,hold-buffer trim,-8.7,-8.7,5.2,,0,,32 hold buffers off and 16 cells resized after the LVT repair (-51.9 ps at east_peer_up); every north and south port met
 route_19,2026-12-25,b42678b,quad,final,-12.6,-13.9,4.7,,0,1509.1,m_axis_tready into the memory tile and east_peer_up -1.4 ps; worst north or south port +5.3 ps; sign-off setup -12.429 ps (2 endpoints) hold +4.7 ps; 23 slew pins at SS
+route_20,2026-12-25,047decb,quad,routed slew repair,-12.6,-13.9,4.7,,0,,route 19's trimmed quad; 2 buffers and 2 lane repeaters sized; slew pins at SS 23 to 7 (all request hops into the memory tile); 21.4 min on 12 threads
+route_20,2026-12-25,047decb,quad,final,-12.6,-13.9,4.7,,0,1509.9,sign-off setup -12.424 ps (2 endpoints) hold +4.7 ps func +5.7 ps shift; 7 slew pins at SS; SIGNOFF OPEN (26 pass); own grid VDD 1.08% VSS 0.83%
+route_20,2026-12-25,047decb,quad_eco,final,-12.4,-13.7,4.7,,0,1509.9,route 20's quad with the ECO tile; SIGNOFF OPEN (27 passed; slack -12.424 ps, slew 7 pins, ir tool row, record open); drc and lvs pass
