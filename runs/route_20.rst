@@ -94,6 +94,8 @@ Sign-off of the quad and of the ECO quad, with single pins' slews read on the si
      - not built
      - SIGNOFF OPEN: 27 checks pass, ``frozen``, ``drc``, ``lvs`` and ``levels`` among them; the base quad's four open checks
 
+The routed quad's picture is ``route_19_quad_final.png``: ``make final-picture-quad`` on route 20's database gives the same image, since two buffers and two larger repeaters do not show at that scale.
+
 Every north and south port stays met (worst +5.4 ps at ``south_rx_valid[0]``), and the ECO quad times as the base quad (setup -12.424 ps at ``m_axis_tready`` and -1.3 ps at ``east_peer_up``).
 The two sized lanes were routed again with their drivers and fell much further than the larger driver alone explains (258 to 80 ps), so their routes changed, and the other request hops may also be a matter of their routes rather than their drivers.
 That is not tried here.
